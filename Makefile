@@ -41,7 +41,7 @@ CORE_SYNTH = $(CORE_ORFS) clean_synth synth && cp $(CORE_RESULTS)/1_synth.odb $(
 CORE_IMAGE = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) QT_QPA_PLATFORM=offscreen \
   openroad -gui -no_init -threads $(NUM_CORES) flow/core/image.tcl
 
-.PHONY: synth scan floorplan place image ci-place
+.PHONY: synth scan floorplan place stitch resize cts global_route route final gds views image ci-place
 
 synth:
 	@mkdir -p $(CORE_BUILD)
@@ -60,17 +60,75 @@ floorplan: scan
 place: floorplan
 	$(call content_stage,place,$(CORE_BUILD)/2_3_pdn.odb $(wildcard $(CORE_SDC)) flow/core/place.tcl $(CORE_CONFIG),$(CORE_BUILD)/3_place.odb,$(call core_stage,place,3_place))
 
+# Scan chains are stitched by location once the cells are placed.
+stitch: place
+	$(call content_stage,stitch,$(CORE_BUILD)/3_place.odb flow/core/stitch.tcl $(CORE_CONFIG),$(CORE_BUILD)/3_2_stitch.odb,$(call core_stage,stitch,3_2_stitch))
+
+resize: stitch
+	$(call content_stage,resize,$(CORE_BUILD)/3_2_stitch.odb flow/core/open.tcl flow/core/resize.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/3_3_resize.odb,$(call core_stage,resize,3_3_resize))
+
+cts: resize
+	$(call content_stage,tree,$(CORE_BUILD)/3_3_resize.odb flow/core/open.tcl flow/core/cts.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_1_tree.odb,$(call core_stage,cts,4_1_tree))
+	$(call content_stage,cts,$(CORE_BUILD)/4_1_tree.odb flow/core/open.tcl flow/core/cts_sram.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_cts.odb,$(call core_stage,cts_sram,4_2_cts))
+
+global_route: cts
+	$(call content_stage,global_route,$(CORE_BUILD)/4_cts.odb flow/core/open.tcl flow/core/global_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_1_grt.odb,$(call core_stage,global_route,5_1_grt))
+
+route: global_route
+	$(call content_stage,route,$(CORE_BUILD)/5_1_grt.odb flow/core/open.tcl flow/core/detail_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_2_route.odb,$(call core_stage,detail_route,5_2_route))
+
+final: route
+	$(call content_stage,final,$(CORE_BUILD)/5_2_route.odb flow/core/open.tcl flow/core/final.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call core_stage,final,6_final))
+
+# GDS
+# The layer properties file finds its LEF files relative to the DEF's folder,
+# so it is generated beside the DEF.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_NAMES = 1024x64 512x64 256x64 1024x32 512x32
+SRAM_GDS = $(foreach size,$(SRAM_NAMES),$(SRAM_REF)/gds/RM_IHPSG13_1P_$(size)_c2_bm_bist.gds)
+SRAM_LEF = $(foreach size,$(SRAM_NAMES),$(SRAM_REF)/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+CORE_GDS = ( cd $(CORE_BUILD) && \
+  $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+    --output klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+    --reference-dir . --map-files $(PLATFORM_DIR)/sg13g2.map && \
+  klayout -zz -rd design_name=flambeau_core -rd in_def=6_final.def \
+    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
+    -rd out_file=6_1_merged.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+    -r $(FLOW_HOME)/util/def2stream.py > 6_gds.log 2>&1 || { tail -20 6_gds.log; exit 1; }; \
+  klayout -b -r $(abspath flow/core/gds_fill.py) -rd design=flambeau_core \
+    -rd input=6_1_merged.gds -rd output=6_final.gds >> 6_gds.log 2>&1 || { tail -20 6_gds.log; exit 1; }; \
+  grep "^gds_fill:" 6_gds.log )
+
+gds: final
+	$(call content_stage,gds,$(CORE_BUILD)/6_final.def flow/core/gds_fill.py,$(CORE_BUILD)/6_final.gds,$(CORE_GDS))
+
+# HAND-OFF VIEWS
+# Liberty for each corner in a session of its own
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CORE_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(CORE_ORFS) run VIEW_CORNER=$(corner) \
+  RUN_SCRIPT=$(abspath flow/core/views.tcl) RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+
+views: gds
+	$(call content_stage,views,$(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef flow/core/views.tcl $(CORE_SDC),$(CORE_BUILD)/views/flambeau_core.lef,$(CORE_VIEWS))
+
 image: place
 	$(call content_stage,image,$(CORE_BUILD)/3_place.odb flow/core/image.tcl,$(CORE_BUILD)/placed.png,$(CORE_IMAGE))
 
 # Without the SDC every endpoint is unconstrained, so CI fails.
 ci-place:
 	@[ -f $(CORE_SDC) ] || { echo "ci-place: $(CORE_SDC) does not exist"; exit 1; }
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory stitch
 
 -include flow/chip/chip.mk
 
 -include scripts/check.mk
+
+# SCAN SHIFT SIMULATION
+SCAN_NETLIST ?= $(CORE_BUILD)/6_final.v
+.PHONY: scan-shift
+scan-shift:
+	tclsh scripts/scan_shift.tcl $(SCAN_NETLIST) $(CORE_BUILD)/scan_chains.txt $(CORE_BUILD)/scan_shift
 
 $(CORE_BUILD)/2_3_pdn.odb:
 	$(MAKE) --no-print-directory floorplan
@@ -88,6 +146,30 @@ ci-function:
 	signoff run signoff/flambeau_core.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_core_function
 	signoff run signoff/flambeau_chip.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_chip_function
 
+# CI builds the partition only through placement, so the top's abstract
+# comes from the stitched database.
+ci-early: CORE_DATABASE = $(CORE_BUILD)/3_2_stitch.odb
 ci-early: ci-place chip-place
-	signoff run signoff/flambeau_core.toml --early $(CORE_BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_core_early
+	signoff run signoff/flambeau_core.toml --early $(CORE_BUILD)/3_2_stitch.odb --out $(SIGNOFF_OUT)/ci_core_early
 	signoff run signoff/flambeau_chip.toml --early build/flambeau_chip/3_place.odb --out $(SIGNOFF_OUT)/ci_chip_early
+
+# SIGN-OFF
+# Every level from the checkout to GDS, the sign-off command on each, and the
+# project's own scripts. 'make -k signoff' runs all of them past a failure.
+.PHONY: signoff signoff-core signoff-chip signoff-scripts
+
+$(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.gds:
+	$(MAKE) --no-print-directory views
+
+signoff: signoff-core signoff-chip signoff-scripts
+
+signoff-core: views
+	signoff run signoff/flambeau_core.toml
+
+signoff-chip: views
+	$(MAKE) --no-print-directory chip-synth chip-gds
+	signoff run signoff/flambeau_chip.toml
+
+signoff-scripts: signoff-core signoff-chip
+	$(MAKE) --no-print-directory -k scan-shift check-reset check-utilization check-electromigration \
+	  check-pad-list check-clock-skew check-flat-timing

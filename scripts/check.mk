@@ -1,7 +1,38 @@
 CORE_BUILD ?= build/flambeau_core
-CHECK_DATABASE ?= $(CORE_BUILD)/3_place.odb
+CHECK_DATABASE ?= $(CORE_BUILD)/3_2_stitch.odb
 
 .PHONY: check-floorplan
 
 check-floorplan: $(CHECK_DATABASE)
 	CHECK_DATABASE=$(abspath $<) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+
+# OWN SIGN-OFF SCRIPTS
+# Each runs on the final views by default, and its variable points it at an
+# earlier stage.
+RESET_NETLIST ?= $(CORE_BUILD)/6_final.v
+RESET_BUILD ?= build/reset_sim
+UTILIZATION_BUILD ?= $(CORE_BUILD)
+UTILIZATION_DATABASES ?=
+EM_DATABASE ?= $(CORE_BUILD)/6_final.odb
+EM_CURRENTS ?= build/signoff/flambeau_core/ir
+PAD_LIST_DATABASE ?= build/flambeau_chip/6_final.odb
+
+.PHONY: check-reset check-utilization check-electromigration pad-list check-pad-list
+
+check-reset:
+	tclsh scripts/reset_sim.tcl $(RESET_NETLIST) $(RESET_BUILD)
+
+check-utilization:
+	UTILIZATION_BUILD=$(UTILIZATION_BUILD) UTILIZATION_DATABASES="$(UTILIZATION_DATABASES)" \
+	  openroad -exit -no_init -threads 1 scripts/utilization.tcl
+
+check-electromigration:
+	EM_DATABASE=$(EM_DATABASE) EM_CURRENTS=$(EM_CURRENTS) \
+	  openroad -exit -no_init -threads 1 scripts/electromigration.tcl
+
+pad-list:
+	PAD_LIST_DATABASE=$(PAD_LIST_DATABASE) openroad -exit -no_init -threads 1 scripts/pad_list.tcl
+
+check-pad-list:
+	PAD_LIST_MODE=check PAD_LIST_DATABASE=$(PAD_LIST_DATABASE) \
+	  openroad -exit -no_init -threads 1 scripts/pad_list.tcl

@@ -733,13 +733,13 @@ foreach inst [$block getInsts] {
     lappend plain_flops $inst
   }
 }
+# Latches are judged with the chains, where each must be a lockup
 set figure [format "%d scan flip-flops, %d plain flip-flops, %d latches" \
   [llength $scan_flops] [llength $plain_flops] [llength $latches]]
-foreach inst [lrange [concat $plain_flops $latches] 0 4] {
+foreach inst [lrange $plain_flops 0 4] {
   append figure "; [[$inst getMaster] getName] [plain_name $inst]"
 }
-report [expr { [llength $scan_flops] > 0 && [llength $plain_flops] + [llength $latches] == 0 }] \
-  "scan flip-flops" $figure
+report [expr { [llength $scan_flops] > 0 && [llength $plain_flops] == 0 }] "scan flip-flops" $figure
 
 # SCAN ENABLE
 proc check_scan_enable { subject instances expected_master } {
@@ -773,66 +773,89 @@ proc check_scan_enable { subject instances expected_master } {
 check_scan_enable "clock gate SCE" $clock_gates sg13g2_slgcp_1
 check_scan_enable "scan flip-flop SCE" $scan_flops sg13g2_sdf*
 
-# SCAN CHAINS
+# CHAINS
+# Chain k runs from pix_in_data[k] to pix_out_data[k] and is traced back from
+# the output through scan inputs and lockup latches. A first synchronizer stage
+# must be followed by its own second stage, so it never ends a chain and its
+# output reaches no other flop.
 set chain_count 12
-set stitched 0
-foreach inst $scan_flops {
-  lassign [signal_source [[$inst findITerm SCD] getNet]] kind object
-  if { $kind == "port" || ($kind == "pin" && ![string match sg13g2_tie* [[[$object getInst] getMaster] getName]]) } {
-    incr stitched
+set length_spread 3
+set chain_of {}
+set lockups {}
+set lengths {}
+set chain_problems {}
+for { set k 0 } { $k < $chain_count } { incr k } {
+  set output [$block findBTerm "pix_out_data\[$k\]"]
+  if { $output == "NULL" } {
+    lappend chain_problems "pix_out_data\[$k\] does not exist"
+    continue
   }
-}
-set dft [$block getDft]
-set recorded_chains [llength [$dft getScanChains]]
-
-if { $stitched == 0 && ![$dft isScanInserted] && $recorded_chains == 0 } {
-  puts "N/A scan chains: the database holds no chain, since SCD of all [llength $scan_flops] scan flip-flops is open or tied and no chain is recorded; the 12-chain check applies once the chains are stitched"
-} else {
-  set chain_of {}
-  set chain_figures {}
-  set chain_problems {}
-  for { set bit 0 } { $bit < $chain_count } { incr bit } {
-    set output [$block findBTerm "pix_out_data\[$bit\]"]
-    if { $output == "NULL" } {
-      lappend chain_problems "pix_out_data\[$bit\] does not exist"
+  set source [signal_source [$output getNet]]
+  set flops {}
+  while { [lindex $source 0] == "pin" } {
+    set inst [[lindex $source 1] getInst]
+    if { [lsearch -exact $latches $inst] >= 0 } {
+      dict set lockups $inst $k
+      set source [signal_source [[$inst findITerm D] getNet]]
       continue
     }
-    set source [signal_source [$output getNet]]
-    set length 0
-    set last_flop {}
-    while { [lindex $source 0] == "pin" } {
-      set inst [[lindex $source 1] getInst]
-      if { [lsearch -exact $scan_flops $inst] < 0 } {
-        break
-      }
-      if { [dict exists $chain_of $inst] } {
-        lappend chain_problems "chain $bit meets chain [dict get $chain_of $inst] at [plain_name $inst]"
-        break
-      }
-      dict set chain_of $inst $bit
-      incr length
-      if { $last_flop == "" } {
-        set last_flop [plain_name $inst]
-      }
-      set source [signal_source [[$inst findITerm SCD] getNet]]
+    if { [lsearch -exact $scan_flops $inst] < 0 } {
+      break
     }
-    lassign $source kind object
-    if { $kind != "port" || [$object getName] != "pix_in_data\[$bit\]" } {
-      lappend chain_problems "chain $bit from pix_out_data\[$bit\] ends at [source_name $source] after $length flip-flops"
-    } elseif { [string match *stage1* $last_flop] } {
-      lappend chain_problems "chain $bit ends on synchronizer stage $last_flop"
+    if { [dict exists $chain_of $inst] } {
+      lappend chain_problems "chain $k meets chain [dict get $chain_of $inst] at [plain_name $inst]"
+      break
     }
-    lappend chain_figures $length
+    dict set chain_of $inst $k
+    set flops [linsert $flops 0 $inst]
+    set source [signal_source [[$inst findITerm SCD] getNet]]
   }
-  set unchained [expr { [llength $scan_flops] - [dict size $chain_of] }]
-  if { $unchained > 0 } {
-    lappend chain_problems "$unchained scan flip-flops on no chain"
+  lassign $source kind object
+  if { $kind != "port" || [$object getName] != "pix_in_data\[$k\]" } {
+    lappend chain_problems "chain $k from pix_out_data\[$k\] ends at [source_name $source] after [llength $flops] flip-flops"
   }
-  set figure "$recorded_chains chains recorded, lengths [join $chain_figures {, }]"
-  if { [llength $chain_problems] > 0 } {
-    append figure "; [join [lrange $chain_problems 0 7] {; }]"
+  foreach inst $flops next [concat [lrange $flops 1 end] [list {}]] {
+    if { ![string match *stage1_reg [plain_name $inst]] } {
+      continue
+    }
+    if { $next == "" } {
+      lappend chain_problems "chain $k ends on first synchronizer stage [plain_name $inst]"
+      continue
+    }
+    set readers {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend readers [$iterm getInst]
+      }
+    }
+    if { [lsort -unique $readers] != [list $next] } {
+      lappend chain_problems "first synchronizer stage [plain_name $inst] is followed by [plain_name $next], not by its second stage alone"
+    }
   }
-  report [expr { [llength $chain_problems] == 0 }] "scan chains" $figure
+  lappend lengths [llength $flops]
 }
+
+if { [dict size $chain_of] == 0 } {
+  lappend chain_problems "the database holds no chain, so it is not the stitched one"
+}
+set unchained [expr { [llength $scan_flops] - [dict size $chain_of] }]
+if { $unchained > 0 } {
+  lappend chain_problems "$unchained scan flip-flops on no chain"
+}
+set stray_latches [expr { [llength $latches] - [dict size $lockups] }]
+if { $stray_latches > 0 } {
+  lappend chain_problems "$stray_latches latches are not lockups on a chain"
+}
+if { [llength $lengths] > 0 } {
+  set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
+  if { $spread > $length_spread } {
+    lappend chain_problems "lengths differ by $spread flip-flops (limit $length_spread)"
+  }
+}
+set figure "[llength $lengths] chains, lengths [join $lengths {, }], [dict size $lockups] lockup latches"
+if { [llength $chain_problems] > 0 } {
+  append figure "; [join [lrange $chain_problems 0 7] {; }]"
+}
+report [expr { [llength $chain_problems] == 0 }] "scan chains" $figure
 
 finish

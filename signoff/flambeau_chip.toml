@@ -1,10 +1,15 @@
 include = "signoff/flambeau_chip.limits.toml"
 design = "designs/flambeau_chip.json"
 
+# The chip's build folder, which a trial run may move (-D chip_build=...)
+[vars]
+chip_build = "build/flambeau_chip"
+core_build = "build/flambeau_core"
+
 [files]
-synth = "build/flambeau_chip/1_synth.v"
-odb = "build/flambeau_chip/6_final.odb"
-gds = "build/flambeau_chip/6_final.gds"
+synth = "$chip_build/1_synth.v"
+odb = "$chip_build/6_final.odb"
+gds = "$chip_build/6_final.gds"
 
 [[corner]]
 name = "slow_1p08V_125C"
@@ -33,9 +38,39 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The partition's timing views are written one corner a session.
 [[macro]]
 name = "flambeau_core"
-lef = "build/flambeau_chip/flambeau_core.lef"
+lef = "$chip_build/flambeau_core.lef"
+gds = "$core_build/6_final.gds"
+lib = { slow_1p08V_125C = "$core_build/views/flambeau_core_slow_1p08V_125C.lib", typ_1p20V_25C = "$core_build/views/flambeau_core_typ_1p20V_25C.lib", fast_1p32V_m40C = "$core_build/views/flambeau_core_fast_1p32V_m40C.lib" }
+
+# OUTPUT PADS
+# The output pads' Liberty caps their outside pin at 2.6 pF (30 mA) and 2.1 pF
+# (16 mA), below the board's 10 pF, while their delay tables reach 30 pF and
+# 15 pF. The pins are therefore held to the tables' range.
+[[timing.macro_pin]]
+name = [
+  "u_pad_pix_out_clk/pad",
+  "u_pad_pix_out_data_0/pad",
+  "u_pad_pix_out_data_1/pad",
+  "u_pad_pix_out_data_2/pad",
+  "u_pad_pix_out_data_3/pad",
+  "u_pad_pix_out_data_4/pad",
+  "u_pad_pix_out_data_5/pad",
+  "u_pad_pix_out_data_6/pad",
+  "u_pad_pix_out_data_7/pad",
+  "u_pad_pix_out_data_8/pad",
+  "u_pad_pix_out_data_9/pad",
+  "u_pad_pix_out_data_10/pad",
+  "u_pad_pix_out_data_11/pad",
+  "u_pad_pix_out_fv/pad",
+  "u_pad_pix_out_lv/pad",
+  "u_pad_ring_out/pad",
+  "u_pad_irq/pad",
+  "u_pad_status/pad",
+]
+reason = "the board's 10 pF lies inside the pad's delay tables but above its max_capacitance"
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@ include = "signoff/flambeau_core.limits.toml"
 design = "designs/flambeau_core.json"
 
 [files]
-synth = "build/flambeau_core/1_synth.v"
+synth = "build/flambeau_core/orfs/results/ihp-sg13g2/flambeau_core/base/1_2_yosys.v"
 odb = "build/flambeau_core/6_final.odb"
 gds = "build/flambeau_core/6_final.gds"
 
@@ -44,6 +44,19 @@ sdc = ["constraints/flambeau_core/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/flambeau_core/capture.sdc"]
+
+# SCAN
+# Scan flip-flops replace the registers after synthesis, and the chains are
+# stitched after placement, so the synthesized netlist has neither.
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis and compared in functional mode"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 # PORT BUDGETS
 # Derived from the pad budgets in the specification, section Port budgets.

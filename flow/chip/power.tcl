@@ -1,14 +1,19 @@
 read_db $::env(CHIP_RESULTS)/1_floorplan.odb
 
 # CORE SUPPLY RING
-# The ring starts with VSS next to the core, so VDD lies outside. A VDD pad can
-# only be left on TopMetal2, the layer of the north and south bars, so its
-# strap must meet the VDD bar before it would cross VSS.
+# The ring lies in the channel, 7 um inside the pads, and starts with VSS on
+# the partition's side, so VDD lies outside. A VDD pad can only be left on
+# TopMetal2, the layer of the north and south bars, so its strap must meet the
+# VDD bar before it would cross VSS.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name chip -voltage_domains CORE
 add_pdn_ring -grid chip -layers {TopMetal2 TopMetal1} -widths 20 -spacings 5 \
-  -core_offsets 10 -starts_with GROUND
+  -pad_offsets 7 -starts_with GROUND
 add_pdn_connect -grid chip -layers {TopMetal1 TopMetal2}
+
+# Rails of the antenna diode rows, tied to the west and east bars of the ring
+add_pdn_stripe -grid chip -layer Metal1 -width 0.44 -followpins
+add_pdn_connect -grid chip -layers {Metal1 TopMetal1}
 pdngen
 
 # STRAPS
@@ -25,11 +30,11 @@ foreach net {VDD VSS} {
 }
 
 proc side_of {box} {
-  set core [[ord::get_db_block] getCoreArea]
-  if {[$box yMin] >= [$core yMax]} { return north }
-  if {[$box yMax] <= [$core yMin]} { return south }
-  if {[$box xMax] <= [$core xMin]} { return west }
-  if {[$box xMin] >= [$core xMax]} { return east }
+  global partition
+  if {[$box yMin] >= [$partition yMax]} { return north }
+  if {[$box yMax] <= [$partition yMin]} { return south }
+  if {[$box xMax] <= [$partition xMin]} { return west }
+  if {[$box xMin] >= [$partition xMax]} { return east }
   return inside
 }
 

@@ -2,7 +2,7 @@ export DESIGN_NAME = flambeau_core
 export DESIGN_NICKNAME = flambeau_core
 export PLATFORM = ihp-sg13g2
 
-CORE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CORE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 
 # SOURCES
 export VERILOG_FILES ?= $(filter-out %/flambeau_chip.v,$(sort $(wildcard $(CORE_ROOT)/rtl/*.v)))

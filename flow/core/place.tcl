@@ -27,6 +27,22 @@ if { $timing } {
 }
 tee -variable placement_log [concat global_placement $placement_options]
 
+# SUPPLY CONNECTIONS
+# Buffers that timing-driven placement adds have no supply connection until
+# the global connection rules are applied again.
+global_connect
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach pin [$inst getITerms] {
+    if { [[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] == "NULL" } {
+      incr unconnected
+    }
+  }
+}
+if { $unconnected > 0 } {
+  error "$unconnected supply pins are unconnected"
+}
+
 write_db $::env(CORE_BUILD_DIR)/3_place.odb
 
 # REPORTS

@@ -1,0 +1,42 @@
+set stage_input 4_cts.odb
+set ::clock_tree_built 1
+source $::env(CORE_ROOT)/flow/core/open.tcl
+
+# ROUTING RESOURCES
+# Metal2 is kept lightly loaded because crowding it slows detailed routing the
+# most. Metal5 runs east-west over the macros and is the only layer there.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_report_file $::env(CORE_BUILD_DIR)/5_1_congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement
+
+# TIMING AFTER GLOBAL ROUTE
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(CORE_BUILD_DIR)/5_1_congestion_incremental.rpt
+check_placement -verbose
+
+global_connect
+write_db $::env(CORE_BUILD_DIR)/5_1_grt.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 3 -format end
+report_design_area

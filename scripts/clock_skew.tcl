@@ -1,0 +1,370 @@
+set repository [file normalize [file join [file dirname [info script]] ..]]
+set failures 0
+
+proc report { passed subject figure } {
+  global failures
+  if { $passed } {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+    incr failures
+  }
+  puts "$verdict $subject: $figure"
+}
+
+proc finish { {scope ""} } {
+  global failures
+  puts "$failures checks failed$scope"
+  exit [expr { $failures > 0 }]
+}
+
+proc repository_path { path } {
+  global repository
+  if { [file pathtype $path] == "relative" } {
+    return [file join $repository $path]
+  }
+  return $path
+}
+
+proc setting { name default } {
+  if { [info exists ::env($name)] && [string trim $::env($name)] != "" } {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+# INPUTS
+set database [repository_path [setting SKEW_DATABASE build/flambeau_core/6_final.odb]]
+set sdc_directory [repository_path [setting SKEW_SDC_DIR constraints/flambeau_core]]
+set modes [setting SKEW_MODES {func shift capture}]
+set corners [setting SKEW_CORNERS {slow fast}]
+
+# A SPEF beside the database is read when there is one. SKEW_SPEF may name a
+# file, or a folder of CORNER.spef files as sign-off extracts them.
+set spef [file rootname $database].spef
+if { [info exists ::env(SKEW_SPEF)] } {
+  set spef [repository_path $::env(SKEW_SPEF)]
+  if { ![file exists $spef] } {
+    report 0 parasitics "$spef does not exist"
+    finish
+  }
+}
+
+if { ![file readable $database] } {
+  report 0 database "$database cannot be read"
+  finish
+}
+
+# SESSIONS
+# Each mode and corner is timed in an openroad session of its own, so that
+# only one corner's Liberty is loaded, as in sign-off.
+if { ![info exists ::env(SKEW_SESSION)] } {
+  foreach mode $modes {
+    foreach corner $corners {
+      set ::env(SKEW_SESSION) "$mode $corner"
+      set session_failures 0
+      set channel [open "|openroad -exit -no_init -threads [sta::thread_count] [info script] 2>@1"]
+      while { [gets $channel line] >= 0 } {
+        puts $line
+        if { [string match "FAIL *" $line] } {
+          incr session_failures
+        }
+      }
+      if { [catch { close $channel } message] } {
+        if { $session_failures == 0 } {
+          report 0 "$mode $corner session" "ended without a verdict: [lindex [split $message \n] end]"
+        }
+      }
+      incr failures $session_failures
+    }
+  }
+  finish " in [expr { [llength $modes] * [llength $corners] }] sessions"
+}
+
+lassign $::env(SKEW_SESSION) mode corner
+set prefix "$mode $corner"
+
+# CORNER
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+}
+if { ![dict exists $corner_views $corner] } {
+  report 0 "$prefix corner" "no views for corner $corner"
+  finish
+}
+lassign [dict get $corner_views $corner] stdcell_view sram_view extraction_corner
+
+# DATABASE
+if { [catch { read_db $database } message] } {
+  report 0 "$prefix database" "$database: $message"
+  finish
+}
+set block [ord::get_db_block]
+if { $block == "NULL" } {
+  report 0 "$prefix database" "$database holds no design"
+  finish
+}
+
+# LIBRARIES
+# The macros' views are found from the masters that the database uses.
+set platform_directory $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set libraries [list $platform_directory/lib/$stdcell_view.lib]
+set macro_masters {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    dict set macro_masters [[$inst getMaster] getName] 1
+  }
+}
+foreach master [dict keys $macro_masters] {
+  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${master}_$sram_view.lib
+}
+foreach library $libraries {
+  if { ![file readable $library] } {
+    report 0 "$prefix liberty" "$library cannot be read"
+    finish
+  }
+  read_liberty $library
+}
+
+# CONSTRAINTS
+set sdc [file join $sdc_directory $mode.sdc]
+if { ![file readable $sdc] } {
+  report 0 "$prefix constraints" "$sdc cannot be read"
+  finish
+}
+if { [catch { tee -quiet -variable sdc_log [list read_sdc $sdc] } message] } {
+  report 0 "$prefix constraints" "$sdc: $message"
+  finish
+}
+set sdc_warnings [regexp -all -inline -line -nocase {^.*(?:Warning|Error).*$} $sdc_log]
+if { [llength $sdc_warnings] > 0 } {
+  report 0 "$prefix constraints" "[llength $sdc_warnings] warnings reading $sdc, first: [lindex $sdc_warnings 0]"
+  finish
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+if { [file isdirectory $spef] } {
+  set spef [file join $spef $extraction_corner.spef]
+}
+if { [file exists $spef] } {
+  if { ![file readable $spef] || [catch { read_spef $spef } message] } {
+    report 0 "$prefix parasitics" "$spef cannot be read"
+    finish
+  }
+  tee -quiet -variable annotation report_parasitic_annotation
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation - unannotated] ||
+       ![regexp {Found (\d+) partially unannotated drivers} $annotation - partial] } {
+    report 0 "$prefix parasitics" "report_parasitic_annotation gave no count: $annotation"
+    finish
+  }
+  report [expr { $unannotated == 0 && $partial == 0 }] "$prefix parasitics" \
+    "$spef, $unannotated drivers unannotated, $partial partially"
+} else {
+  source $platform_directory/setRC.tcl
+  estimate_parasitics -placement
+  puts "NOTE $prefix parasitics: estimated from placement, since $spef does not exist"
+}
+
+# REGISTER CLOCK PINS
+# Latency is the late arrival, with the 5% derate, of the edge that the
+# register's setup check uses, less the time of the clock edge that causes it.
+# Registers on an inverted branch belong to the other clock edge.
+set check_transitions {}
+proc check_transition { pin } {
+  global check_transitions
+  set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  set key "[get_full_name $lib_cell]/[get_property $pin lib_pin_name]"
+  if { ![dict exists $check_transitions $key] } {
+    set transition {}
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if { [$arc_set role] == "setup" && [[$arc_set from] name] == [get_property $pin lib_pin_name] } {
+        set transition [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      }
+    }
+    dict set check_transitions $key $transition
+  }
+  return [dict get $check_transitions $key]
+}
+
+set latencies {}
+set clock_of {}
+set clock_pin_of {}
+set unresolved {}
+foreach clock [all_clocks] {
+  lassign [$clock waveform] rise_time fall_time
+  foreach edge {rise fall} edge_time [list $rise_time $fall_time] {
+    if { $edge_time == "" } {
+      continue
+    }
+    # all_registers traces through clock multiplexers regardless of case
+    # analysis, so the pin's own clocks decide.
+    foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+      if { [get_name $clock] ni [lmap pin_clock [get_property $pin clocks] { get_name $pin_clock }] } {
+        continue
+      }
+      set transition [check_transition $pin]
+      set name [get_full_name $pin]
+      if { $transition == "" } {
+        lappend unresolved $name
+        continue
+      }
+      set arrival [get_property $pin arrival_max_$transition]
+      dict set latencies $name [expr { $arrival - [sta::time_sta_ui $edge_time] }]
+      dict lappend clock_of $name [get_name $clock]
+      dict set clock_pin_of [get_full_name [$pin instance]] $name
+    }
+  }
+}
+if { [llength $unresolved] > 0 } {
+  report 0 "$prefix register clock pins" "[llength $unresolved] without a setup check, first [lindex $unresolved 0]"
+}
+
+proc statistics { values } {
+  set count [llength $values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / double($count) }]
+  set deviation [tcl::mathfunc::max {*}[lmap value $values { expr { abs($value - $mean) } }]]
+  return [list $count [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] $deviation]
+}
+
+# INSERTION DELAY
+set macro_masters [dict keys $macro_masters]
+foreach clock [all_clocks] {
+  set registers {}
+  set macros {}
+  dict for {name clocks} $clock_of {
+    if { [get_name $clock] ni $clocks } {
+      continue
+    }
+    set master [get_property [get_cells -of_objects [get_pins $name]] ref_name]
+    if { $master in $macro_masters } {
+      lappend macros [dict get $latencies $name]
+    } else {
+      lappend registers [dict get $latencies $name]
+    }
+  }
+  if { [$clock is_generated] && [llength $registers] == 0 } {
+    continue
+  }
+  if { [llength $registers] == 0 } {
+    report 0 "$prefix [get_name $clock] insertion" "the clock reaches no register"
+    continue
+  }
+  lassign [statistics $registers] count minimum mean maximum
+  set figure [format "%d registers, latency min %.3f mean %.3f max %.3f ns" $count $minimum $mean $maximum]
+  if { [llength $macros] > 0 } {
+    lassign [statistics $macros] count minimum mean maximum
+    append figure [format "; %d macros, min %.3f mean %.3f max %.3f ns" $count $minimum $mean $maximum]
+  }
+  puts "INSERTION $prefix [get_name $clock]: $figure"
+}
+
+# PORT REGISTERS
+# The targets are the specification's: every register on a port path within
+# 2% of the period or 300 ps of the group's mean arrival, whichever is wider,
+# and 3% or 500 ps in a block that holds macros.
+if { [llength $macro_masters] > 0 } {
+  set skew_fraction 0.03
+  set skew_floor 0.5
+} else {
+  set skew_fraction 0.02
+  set skew_floor 0.3
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
+set path_options {-group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint}
+set group_means {}
+foreach {group pattern} {pix_in pix_in_* pix_out pix_out_* ring ring_*} {
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports $pattern] {
+    if { [get_full_name $port] in $clock_ports } {
+      continue
+    }
+    if { [get_property $port direction] == "input" } {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+
+  set instances {}
+  if { [llength $inputs] > 0 } {
+    foreach path_end [find_timing_paths -from $inputs -path_delay max {*}$path_options] {
+      dict set instances [get_full_name [[$path_end pin] instance]] 1
+    }
+  }
+  if { [llength $outputs] > 0 } {
+    foreach path_end [find_timing_paths -to $outputs -path_delay max {*}$path_options] {
+      set start [[[$path_end path] start_path] pin]
+      dict set instances [get_full_name [$start instance]] 1
+    }
+  }
+
+  set arrivals {}
+  set others 0
+  foreach inst [dict keys $instances] {
+    if { ![dict exists $clock_pin_of $inst] } {
+      incr others
+      continue
+    }
+    set pin [dict get $clock_pin_of $inst]
+    foreach clock [dict get $clock_of $pin] {
+      dict lappend arrivals $clock [dict get $latencies $pin]
+    }
+  }
+  if { [dict size $arrivals] == 0 } {
+    report 0 "$prefix $pattern skew" "no register on a path of [llength $inputs] inputs and [llength $outputs] outputs"
+    continue
+  }
+
+  dict for {clock values} $arrivals {
+    lassign [statistics $values] count minimum mean maximum deviation
+    set limit [expr { max($skew_fraction * [get_property [get_clocks $clock] period], $skew_floor) }]
+    dict set group_means $group $clock $mean
+    set figure [format "%d registers on %s, arrival min %.3f mean %.3f max %.3f ns, %.3f ns from the mean (limit %.3f)" \
+      $count $clock $minimum $mean $maximum $deviation $limit]
+    if { $others > 0 } {
+      append figure ", $others other ends"
+    }
+    report [expr { $deviation <= $limit }] "$prefix $pattern skew" $figure
+  }
+}
+
+# FORWARDED CLOCK
+# A generated clock on an output port is compared with the registers of the
+# port's group. Its arrival is the late one, from the hold checks at the data
+# ports timed against it.
+foreach clock [all_clocks] {
+  if { ![$clock is_generated] } {
+    continue
+  }
+  set port_name [get_full_name [lindex [get_property $clock sources] 0]]
+  set forwarded {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -path_group [get_name $clock]] {
+    if { [$path_end is_output_delay] } {
+      lappend forwarded [sta::time_sta_ui [$path_end target_clk_delay]]
+    }
+  }
+  set group [lindex [split $port_name _] 0]_[lindex [split $port_name _] 1]
+  if { [llength $forwarded] == 0 || ![dict exists $group_means $group] || [dict size [dict get $group_means $group]] != 1 } {
+    report 0 "$prefix [get_name $clock] at $port_name" "no output is timed against it, or its group $group has no registers on one clock"
+    continue
+  }
+  set arrival [tcl::mathfunc::max {*}$forwarded]
+  lassign [dict get $group_means $group] master mean
+  set limit [expr { max($skew_fraction * [get_property [get_clocks $master] period], $skew_floor) }]
+  report [expr { abs($arrival - $mean) <= $limit }] "$prefix [get_name $clock] at $port_name" \
+    [format "arrival %.3f ns against the %s registers' mean %.3f ns on %s, %+.3f ns (limit %.3f)" \
+      $arrival $group $mean $master [expr { $arrival - $mean }] $limit]
+}
+
+finish

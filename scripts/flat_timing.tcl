@@ -1,0 +1,239 @@
+set repository [file normalize [file join [file dirname [info script]] ..]]
+set failures 0
+
+proc report { passed subject figure } {
+  global failures
+  if { $passed } {
+    set verdict PASS
+  } else {
+    set verdict FAIL
+    incr failures
+  }
+  puts "$verdict $subject: $figure"
+}
+
+proc finish { {scope ""} } {
+  global failures
+  puts "$failures checks failed$scope"
+  exit [expr { $failures > 0 }]
+}
+
+proc repository_path { path } {
+  global repository
+  if { [file pathtype $path] == "relative" } {
+    return [file join $repository $path]
+  }
+  return $path
+}
+
+proc setting { name default } {
+  if { [info exists ::env($name)] && [string trim $::env($name)] != "" } {
+    return [string trim $::env($name)]
+  }
+  return $default
+}
+
+# INPUTS
+# A parasitics setting names a SPEF, a folder of CORNER.spef files as
+# sign-off extracts them, or none.
+set chip_netlist [repository_path [setting FLAT_CHIP_NETLIST build/signoff/flambeau_chip/layout/final.v]]
+set core_netlist [repository_path [setting FLAT_CORE_NETLIST build/signoff/flambeau_core/layout/final.v]]
+set chip_parasitics [setting FLAT_CHIP_PARASITICS build/signoff/flambeau_chip/parasitics]
+set core_parasitics [setting FLAT_CORE_PARASITICS build/signoff/flambeau_core/parasitics]
+set core_instance [setting FLAT_CORE_INSTANCE u_core]
+set sdc_directory [repository_path [setting FLAT_SDC_DIR constraints/flambeau_chip]]
+set modes [setting FLAT_MODES {func shift capture}]
+set corners [setting FLAT_CORNERS {slow fast}]
+
+set corner_views {
+  slow {slow_1p08V_125C sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C}
+}
+
+# FILES
+# Every file of every session is checked before the first one starts.
+proc spef_file { setting corner_name } {
+  if { $setting == "none" } {
+    return none
+  }
+  set path [repository_path $setting]
+  if { [file isdirectory $path] } {
+    return [file join $path $corner_name.spef]
+  }
+  return $path
+}
+
+set missing {}
+foreach path [list $chip_netlist $core_netlist] {
+  if { ![file readable $path] } {
+    lappend missing $path
+  }
+}
+foreach mode $modes {
+  if { ![file readable [file join $sdc_directory $mode.sdc]] } {
+    lappend missing [file join $sdc_directory $mode.sdc]
+  }
+}
+foreach corner $corners {
+  if { ![dict exists $corner_views $corner] } {
+    report 0 "corner $corner" "no views for this corner"
+    continue
+  }
+  set corner_name [lindex [dict get $corner_views $corner] 0]
+  foreach setting [list $chip_parasitics $core_parasitics] {
+    set spef [spef_file $setting $corner_name]
+    if { $spef != "none" && ![file readable $spef] } {
+      lappend missing $spef
+    }
+  }
+}
+foreach path $missing {
+  report 0 file "$path cannot be read"
+}
+if { $failures > 0 } {
+  finish
+}
+
+# SESSIONS
+# Each mode and corner is timed in an sta session of its own, so that only
+# one corner's Liberty is loaded.
+if { ![info exists ::env(FLAT_SESSION)] } {
+  foreach mode $modes {
+    foreach corner $corners {
+      set ::env(FLAT_SESSION) "$mode $corner"
+      set session_failures 0
+      set channel [open "|sta -no_init -no_splash -threads [sta::thread_count] -exit [info script] 2>@1"]
+      while { [gets $channel line] >= 0 } {
+        puts $line
+        if { [string match "FAIL *" $line] } {
+          incr session_failures
+        }
+      }
+      if { [catch { close $channel } message] } {
+        if { $session_failures == 0 } {
+          report 0 "$mode $corner session" "ended without a verdict: [lindex [split $message \n] end]"
+        }
+      }
+      incr failures $session_failures
+    }
+  }
+  finish " in [expr { [llength $modes] * [llength $corners] }] sessions"
+}
+
+lassign $::env(FLAT_SESSION) mode corner
+set prefix "$mode $corner"
+lassign [dict get $corner_views $corner] corner_name stdcell_view io_view sram_view
+
+# LIBRARIES
+# The SRAM views are those of the macros that the partition's netlist uses.
+set channel [open $core_netlist]
+set macros [lsort -unique [regexp -all -inline -line {^\s*RM_IHPSG13_\w+} [read $channel]]]
+close $channel
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libraries [list $kit/sg13g2_stdcell/lib/$stdcell_view.lib $kit/sg13g2_io/lib/$io_view.lib]
+foreach macro $macros {
+  lappend libraries $kit/sg13g2_sram/lib/[string trim $macro]_$sram_view.lib
+}
+foreach library $libraries {
+  if { ![file readable $library] } {
+    report 0 "$prefix liberty" "$library cannot be read"
+    finish
+  }
+  read_liberty $library
+}
+
+# NETLISTS
+# The bond pads are metal openings with no timing view, so they alone may
+# link as black boxes.
+set black_box_masters {bondpad_70x70}
+read_verilog $chip_netlist
+read_verilog $core_netlist
+sta::redirect_string_begin
+set link_error [catch { link_design flambeau_chip } linked]
+set link_log [sta::redirect_string_end]
+set link_problems {}
+foreach line [split $link_log \n] {
+  if { [regexp {module (\S+) not found} $line - module] && $module in $black_box_masters } {
+    continue
+  }
+  if { [regexp -nocase {warning|error} $line] } {
+    lappend link_problems $line
+  }
+}
+if { $link_error || $linked != 1 || [llength $link_problems] > 0 } {
+  report 0 "$prefix link" "flambeau_chip did not link cleanly: [lindex [concat $link_problems [list $linked]] 0]"
+  finish
+}
+if { [llength [get_cells $core_instance]] != 1 } {
+  report 0 "$prefix link" "no instance $core_instance in flambeau_chip"
+  finish
+}
+puts "NOTE $prefix link: flambeau_chip with $core_instance from $core_netlist, [sta::network_leaf_instance_count] leaf instances"
+
+# CONSTRAINTS
+set sdc [file join $sdc_directory $mode.sdc]
+sta::redirect_string_begin
+set sdc_error [catch { read_sdc $sdc } message]
+set sdc_log [sta::redirect_string_end]
+set sdc_warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $sdc_log]
+if { $sdc_error } {
+  lappend sdc_warnings $message
+}
+if { [llength $sdc_warnings] > 0 } {
+  report 0 "$prefix constraints" "[llength $sdc_warnings] warnings reading $sdc, first: [lindex $sdc_warnings 0]"
+  finish
+}
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# They are read after the SDC, since a load set after read_spef is timed
+# wrongly until the SPEF is read again.
+set spef_problems {}
+foreach {setting path} [list $chip_parasitics {} $core_parasitics $core_instance] {
+  set spef [spef_file $setting $corner_name]
+  if { $spef == "none" } {
+    puts "NOTE $prefix parasitics: none read for [expr { $path == {} ? {flambeau_chip} : $path }]"
+    continue
+  }
+  set options {}
+  if { $path != "" } {
+    set options [list -path $path]
+  }
+  sta::redirect_string_begin
+  if { [catch { read_spef {*}$options $spef } message] } {
+    lappend spef_problems $message
+  }
+  set spef_log [sta::redirect_string_end]
+  foreach line [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $spef_log] {
+    lappend spef_problems "$spef: $line"
+  }
+}
+if { [llength $spef_problems] > 0 } {
+  report 0 "$prefix parasitics" "[llength $spef_problems] warnings reading SPEF, first: [lindex $spef_problems 0]"
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if { ![regexp {Found (\d+) unannotated drivers} $annotation - unannotated] ||
+     ![regexp {Found (\d+) partially unannotated drivers} $annotation - partial] } {
+  report 0 "$prefix parasitics" "report_parasitic_annotation gave no count: $annotation"
+} else {
+  report [expr { $unannotated == 0 && $partial == 0 }] "$prefix parasitic annotation" \
+    "$unannotated drivers unannotated, $partial partially"
+}
+
+# SLACK
+foreach {check min_max} {setup max hold min} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+  set total [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+  if { abs($worst) > 1e6 } {
+    report 0 "$prefix $check" "no constrained path"
+    continue
+  }
+  set worst_end [lindex [find_timing_paths -path_delay $min_max -group_path_count 1 -sort_by_slack] 0]
+  report [expr { $worst >= 0 }] "$prefix $check" [format "WNS %+.3f ns, TNS %.3f ns, worst at %s" \
+    $worst $total [get_full_name [$worst_end pin]]]
+}
+
+finish
