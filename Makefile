@@ -39,9 +39,9 @@ core_stage = $(CORE_ORFS) run RUN_SCRIPT=$(abspath flow/core/$(1).tcl) RUN_LOG_N
 
 CORE_SYNTH = $(CORE_ORFS) clean_synth synth && cp $(CORE_RESULTS)/1_synth.odb $(CORE_BUILD)/1_synth.odb
 CORE_IMAGE = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) QT_QPA_PLATFORM=offscreen \
-  openroad -gui -no_init -threads $(NUM_CORES) flow/core/image.tcl
+  IMAGE_DATABASE=$(1) IMAGE_FILE=$(2) openroad -gui -no_init -threads $(NUM_CORES) flow/core/image.tcl
 
-.PHONY: synth scan floorplan place stitch resize cts global_route route final gds views image ci-place
+.PHONY: synth scan floorplan place stitch resize cts global_route route final gds views hold image routed-image ci-place
 
 synth:
 	@mkdir -p $(CORE_BUILD)
@@ -71,8 +71,21 @@ cts: resize
 	$(call content_stage,tree,$(CORE_BUILD)/3_3_resize.odb flow/core/open.tcl flow/core/cts.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_1_tree.odb,$(call core_stage,cts,4_1_tree))
 	$(call content_stage,cts,$(CORE_BUILD)/4_1_tree.odb flow/core/open.tcl flow/core/cts_sram.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_cts.odb,$(call core_stage,cts_sram,4_2_cts))
 
-global_route: cts
-	$(call content_stage,global_route,$(CORE_BUILD)/4_cts.odb flow/core/open.tcl flow/core/global_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_1_grt.odb,$(call core_stage,global_route,5_1_grt))
+# Hold in each mode and at each corner alone
+HOLD_STEPS = func:fast func:slow capture:fast capture:slow shift:fast shift:slow
+CORE_HOLD = ( previous=4_cts.odb; \
+  for step in $(HOLD_STEPS); do \
+    mode=$$(echo $$step | cut -d: -f1); corner=$$(echo $$step | cut -d: -f2); \
+    $(CORE_ORFS) run HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_INPUT=$$previous HOLD_OUTPUT=4_3_hold_$${mode}_$$corner.odb \
+      RUN_SCRIPT=$(abspath flow/core/hold.tcl) RUN_LOG_NAME_STEM=4_3_hold_$${mode}_$$corner || exit 1; \
+    previous=4_3_hold_$${mode}_$$corner.odb; \
+  done; cp $(CORE_BUILD)/$$previous $(CORE_BUILD)/4_5_hold.odb )
+
+hold: cts
+	$(call content_stage,hold,$(CORE_BUILD)/4_cts.odb flow/core/hold.tcl $(wildcard constraints/flambeau_core/*.sdc) $(CORE_CONFIG),$(CORE_BUILD)/4_5_hold.odb,$(CORE_HOLD))
+
+global_route: hold
+	$(call content_stage,global_route,$(CORE_BUILD)/4_5_hold.odb flow/core/open.tcl flow/core/global_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_1_grt.odb,$(call core_stage,global_route,5_1_grt))
 
 route: global_route
 	$(call content_stage,route,$(CORE_BUILD)/5_1_grt.odb flow/core/open.tcl flow/core/detail_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_2_route.odb,$(call core_stage,detail_route,5_2_route))
@@ -82,7 +95,8 @@ final: route
 
 # GDS
 # The layer properties file finds its LEF files relative to the DEF's folder,
-# so it is generated beside the DEF.
+# so it is generated beside the DEF. The SRAM LEFs name leaf cells of the bit
+# array that have no GDS cell of their own, so those may stay empty.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_NAMES = 1024x64 512x64 256x64 1024x32 512x32
@@ -92,6 +106,7 @@ CORE_GDS = ( cd $(CORE_BUILD) && \
   $(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
     --output klayout.lyt --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
     --reference-dir . --map-files $(PLATFORM_DIR)/sg13g2.map && \
+  GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
   klayout -zz -rd design_name=flambeau_core -rd in_def=6_final.def \
     -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file="" \
     -rd out_file=6_1_merged.gds -rd tech_file=klayout.lyt -rd layer_map="" \
@@ -113,7 +128,10 @@ views: gds
 	$(call content_stage,views,$(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef flow/core/views.tcl $(CORE_SDC),$(CORE_BUILD)/views/flambeau_core.lef,$(CORE_VIEWS))
 
 image: place
-	$(call content_stage,image,$(CORE_BUILD)/3_place.odb flow/core/image.tcl,$(CORE_BUILD)/placed.png,$(CORE_IMAGE))
+	$(call content_stage,image,$(CORE_BUILD)/3_place.odb flow/core/image.tcl,$(CORE_BUILD)/placed.png,$(call CORE_IMAGE,3_place.odb,placed.png))
+
+routed-image: final
+	$(call content_stage,routed_image,$(CORE_BUILD)/6_final.odb flow/core/image.tcl,$(CORE_BUILD)/routed.png,$(call CORE_IMAGE,6_final.odb,routed.png))
 
 # Without the SDC every endpoint is unconstrained, so CI fails.
 ci-place:
@@ -148,8 +166,8 @@ ci-function:
 
 # CI builds the partition only through placement, so the top's abstract
 # comes from the stitched database.
-ci-early: CORE_DATABASE = $(CORE_BUILD)/3_2_stitch.odb
-ci-early: ci-place chip-place
+ci-early: ci-place
+	$(MAKE) --no-print-directory chip-place CORE_DATABASE=$(CORE_BUILD)/3_2_stitch.odb
 	signoff run signoff/flambeau_core.toml --early $(CORE_BUILD)/3_2_stitch.odb --out $(SIGNOFF_OUT)/ci_core_early
 	signoff run signoff/flambeau_chip.toml --early build/flambeau_chip/3_place.odb --out $(SIGNOFF_OUT)/ci_chip_early
 

@@ -804,7 +804,16 @@ Floorplan
 
 The partition's core is near 1.9 mm square. Its side is the larger of 1,900 um and what 53% utilization of cells and macros needs. The first placement at seven motion columns gave a core of 1,935.36 um, a partition of 1,995.84 um with its supply ring, and a chip die of 2,760 um (2 x 380 um of seal ring, bond pads, pad cells and channel around the partition). Macros lie in rows, south to north: CS and HIST (south edge row, MX), LB1, TC2 and TC3 (south bank, MX), LB0, TC0 and TC1 (north bank, R0), RG0 and RG1 (north edge row, R0). Macro pins are on one edge and face their logic. Macros in a row are 80 um apart with margins of about 60 um west and east. Pixels enter at the west in the north channel, where capture, the input FIFO, black level, ratio correction and the estimator's sums sit beside RG0 and RG1. The stream drops down the west margin into the river between the banks, where line buffer access, merge, log, curve lookup, tile interpolation and the output FIFO sit, and leaves at the east. The south channel holds the cell-sum update, divider, histogram update and curve builder. Metal1 to Metal4 are blocked over the macros.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed at RTL freeze from the synthesized netlist at seven motion columns. At the floorplan the netlist holds 611,003 um2 of standard cells (ABC buffers removed) and 1,323,418 um2 of macros, 1,934,421 um2 in all. At 53% that needs 3,649,851 um2 of core, a side of 1,910.46 um, which is above the 1,900 um minimum. The side is rounded up to the 30.24 um step on which the rows (3.78 um) and sites (0.48 um) meet, so the core is 64 steps or 1,935.36 um and starts at 51.6%. One step of ring margin on each side gives a partition of 1,995.84 um. The chip die is 2 x (140 + 180 + 60) um of seal ring and bond pad, pad cell and channel plus the partition, 2,755.84 um, rounded up to 2,760 um.
+
 Clocking
 --------
 
 clk_core reaches the SRAM clock pins on its own branch, about 0.8 ns ahead of the registers around them. This gives the reads margin against the 7.27 ns clock to data, and covers the SRAM inputs' hold of up to 1.06 ns at the slow corner. clk_pix is built from the west pins to the capture registers and to the east output registers and forwarded clock. The output registers, their delay lines and the clock buffer of pix_out_clk sit at the east pins.
+
+The trees are built in two steps. The register trees of clk_core, clk_pix and clk_ring come first, with the SRAM clock pins and the core_clk inputs of the two clock multiplexers taken off. The SRAM branch and the test clock branch are then built from buffers on the core_clk port's net. Buffers in series ahead of the SRAM branch bring its lead over the mean clk_core register arrival to within 0.1 ns of 0.8 ns. The test clock branch keeps the pixel and ring trees from starting a whole register tree late in the test modes, which would spread the port registers' clocks far beyond 3% of the 40 ns test period. A gated clock with at most four registers gets a buffer beside them when its clock gate is more than 60 um away, since the tree builder leaves such nets unbuffered.
+
+Hold is repaired after the trees in each mode and at each corner in a session of its own, as the sign-off timing reads them. With both corners loaded in one session the ports' reference clock took the slow corner's latency at the fast corner too, and hold at the pixel and ring inputs looked met when it was not.

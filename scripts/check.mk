@@ -36,3 +36,26 @@ pad-list:
 check-pad-list:
 	PAD_LIST_MODE=check PAD_LIST_DATABASE=$(PAD_LIST_DATABASE) \
 	  openroad -exit -no_init -threads 1 scripts/pad_list.tcl
+
+# CLOCK SKEW AND FLAT TIMING
+# Each mode and corner runs in a session of its own, one after another.
+# SKEW_SPEF and the FLAT_*_PARASITICS settings take a SPEF, a folder of
+# CORNER.spef files, or for flat timing none.
+TIMING_THREADS ?= 2
+SKEW_DATABASE ?= $(CORE_BUILD)/6_final.odb
+SKEW_SPEF ?=
+FLAT_CHIP_NETLIST ?= build/signoff/flambeau_chip/layout/final.v
+FLAT_CORE_NETLIST ?= build/signoff/flambeau_core/layout/final.v
+FLAT_CHIP_PARASITICS ?= build/signoff/flambeau_chip/parasitics
+FLAT_CORE_PARASITICS ?= build/signoff/flambeau_core/parasitics
+
+.PHONY: check-clock-skew check-flat-timing
+
+check-clock-skew:
+	SKEW_DATABASE=$(SKEW_DATABASE) SKEW_SPEF=$(SKEW_SPEF) \
+	  openroad -exit -no_init -threads $(TIMING_THREADS) scripts/clock_skew.tcl
+
+check-flat-timing:
+	FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) \
+	  FLAT_CHIP_PARASITICS=$(FLAT_CHIP_PARASITICS) FLAT_CORE_PARASITICS=$(FLAT_CORE_PARASITICS) \
+	  sta -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/flat_timing.tcl

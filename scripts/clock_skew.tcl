@@ -41,9 +41,9 @@ set corners [setting SKEW_CORNERS {slow fast}]
 
 # A SPEF beside the database is read when there is one. SKEW_SPEF may name a
 # file, or a folder of CORNER.spef files as sign-off extracts them.
-set spef [file rootname $database].spef
-if { [info exists ::env(SKEW_SPEF)] } {
-  set spef [repository_path $::env(SKEW_SPEF)]
+set spef [setting SKEW_SPEF [file rootname $database].spef]
+if { [info exists ::env(SKEW_SPEF)] && [string trim $::env(SKEW_SPEF)] != "" } {
+  set spef [repository_path $spef]
   if { ![file exists $spef] } {
     report 0 parasitics "$spef does not exist"
     finish
@@ -63,17 +63,20 @@ if { ![info exists ::env(SKEW_SESSION)] } {
     foreach corner $corners {
       set ::env(SKEW_SESSION) "$mode $corner"
       set session_failures 0
+      set finished 0
       set channel [open "|openroad -exit -no_init -threads [sta::thread_count] [info script] 2>@1"]
       while { [gets $channel line] >= 0 } {
         puts $line
         if { [string match "FAIL *" $line] } {
           incr session_failures
         }
-      }
-      if { [catch { close $channel } message] } {
-        if { $session_failures == 0 } {
-          report 0 "$mode $corner session" "ended without a verdict: [lindex [split $message \n] end]"
+        if { [regexp {^\d+ checks failed$} $line] } {
+          set finished 1
         }
+      }
+      set exit_error [catch { close $channel } message]
+      if { !$finished || ($exit_error && $session_failures == 0) } {
+        report 0 "$mode $corner session" "ended without a verdict: [lindex [split $message \n] end]"
       }
       incr failures $session_failures
     }
@@ -298,21 +301,22 @@ foreach {group pattern} {pix_in pix_in_* pix_out pix_out_* ring ring_*} {
   set instances {}
   if { [llength $inputs] > 0 } {
     foreach path_end [find_timing_paths -from $inputs -path_delay max {*}$path_options] {
-      dict set instances [get_full_name [[$path_end pin] instance]] 1
+      set end [$path_end pin]
+      dict set instances [get_full_name [$end instance]] [get_full_name $end]
     }
   }
   if { [llength $outputs] > 0 } {
     foreach path_end [find_timing_paths -to $outputs -path_delay max {*}$path_options] {
       set start [[[$path_end path] start_path] pin]
-      dict set instances [get_full_name [$start instance]] 1
+      dict set instances [get_full_name [$start instance]] [get_full_name $start]
     }
   }
 
   set arrivals {}
-  set others 0
-  foreach inst [dict keys $instances] {
+  set others {}
+  dict for {inst path_pin} $instances {
     if { ![dict exists $clock_pin_of $inst] } {
-      incr others
+      lappend others $path_pin
       continue
     }
     set pin [dict get $clock_pin_of $inst]
@@ -331,8 +335,8 @@ foreach {group pattern} {pix_in pix_in_* pix_out pix_out_* ring ring_*} {
     dict set group_means $group $clock $mean
     set figure [format "%d registers on %s, arrival min %.3f mean %.3f max %.3f ns, %.3f ns from the mean (limit %.3f)" \
       $count $clock $minimum $mean $maximum $deviation $limit]
-    if { $others > 0 } {
-      append figure ", $others other ends"
+    if { [llength $others] > 0 } {
+      append figure ", [llength $others] path ends on no register, first [lindex $others 0]"
     }
     report [expr { $deviation <= $limit }] "$prefix $pattern skew" $figure
   }

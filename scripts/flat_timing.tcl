@@ -87,7 +87,7 @@ foreach corner $corners {
     }
   }
 }
-foreach path $missing {
+foreach path [lsort -unique $missing] {
   report 0 file "$path cannot be read"
 }
 if { $failures > 0 } {
@@ -102,17 +102,20 @@ if { ![info exists ::env(FLAT_SESSION)] } {
     foreach corner $corners {
       set ::env(FLAT_SESSION) "$mode $corner"
       set session_failures 0
+      set finished 0
       set channel [open "|sta -no_init -no_splash -threads [sta::thread_count] -exit [info script] 2>@1"]
       while { [gets $channel line] >= 0 } {
         puts $line
         if { [string match "FAIL *" $line] } {
           incr session_failures
         }
-      }
-      if { [catch { close $channel } message] } {
-        if { $session_failures == 0 } {
-          report 0 "$mode $corner session" "ended without a verdict: [lindex [split $message \n] end]"
+        if { [regexp {^\d+ checks failed$} $line] } {
+          set finished 1
         }
+      }
+      set exit_error [catch { close $channel } message]
+      if { !$finished || ($exit_error && $session_failures == 0) } {
+        report 0 "$mode $corner session" "ended without a verdict: [lindex [split $message \n] end]"
       }
       incr failures $session_failures
     }
@@ -182,6 +185,36 @@ if { $sdc_error } {
 if { [llength $sdc_warnings] > 0 } {
   report 0 "$prefix constraints" "[llength $sdc_warnings] warnings reading $sdc, first: [lindex $sdc_warnings 0]"
   finish
+}
+
+# PARTITION EXCEPTIONS
+# The chip's SDC times the partition through its Liberty view, so the
+# partition's own exceptions inside it (clock crossings, scan data pins) are
+# taken from its SDC of the same mode, from the first of those sections to the end.
+set core_sdc [repository_path constraints/flambeau_core/$mode.sdc]
+set channel [open $core_sdc]
+set core_text [read $channel]
+close $channel
+set section_start -1
+foreach heading {"# CLOCK CROSSINGS" "# SCAN DATA"} {
+  set position [string first $heading $core_text]
+  if { $position >= 0 && ($section_start < 0 || $position < $section_start) } {
+    set section_start $position
+  }
+}
+if { $section_start >= 0 } {
+  sta::redirect_string_begin
+  set sdc_error [catch { eval [string range $core_text $section_start end] } message]
+  set sdc_log [sta::redirect_string_end]
+  set sdc_warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $sdc_log]
+  if { $sdc_error } {
+    lappend sdc_warnings $message
+  }
+  if { [llength $sdc_warnings] > 0 } {
+    report 0 "$prefix partition exceptions" "[llength $sdc_warnings] warnings from $core_sdc, first: [lindex $sdc_warnings 0]"
+    finish
+  }
+  puts "NOTE $prefix partition exceptions: read from $core_sdc"
 }
 set_propagated_clock [all_clocks]
 

@@ -33,7 +33,7 @@ set stage_files {
   floorplan 2_1_floorplan.odb
   place 3_place.odb
   cts 4_cts.odb
-  route 5_route.odb
+  route 5_2_route.odb
   final 6_final.odb
 }
 set databases {}

@@ -72,6 +72,13 @@ name = [
 ]
 reason = "the board's 10 pF lies inside the pad's delay tables but above its max_capacitance"
 
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.rst_n"]
+reason = "the chip reset goes straight to the partition, whose reset synchronizers release it in each domain and are checked in the partition's own sign-off"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/flambeau_chip/func.sdc"]

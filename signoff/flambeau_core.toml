@@ -58,6 +58,48 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
+# CLOCK CROSSINGS
+# As the specification describes them in its sections on the link between the
+# core and the pixel domain, the register ring and resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_link_reg", "geometry_acknowledge_reg", "geometry_request_reg", "input_overflow_toggle_reg", "line_error_toggle_reg", "load_overrun_toggle_reg", "output_underrun_toggle_reg", "pix_link_reg", "u_input_fifo.u_fifo.pointer_sync[*].u_read_pointer_sync.data_in_reg", "u_input_fifo.u_fifo.pointer_sync[*].u_write_pointer_sync.data_in_reg", "u_output_fifo.u_fifo.pointer_sync[*].u_read_pointer_sync.data_in_reg", "u_output_fifo.u_fifo.pointer_sync[*].u_write_pointer_sync.data_in_reg", "u_ring.acknowledge_reg", "u_ring.request_reg"]
+reason = "link levels, request and acknowledge levels, event toggles and Gray-coded FIFO pointers, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_soft_reset_reg", "pix_soft_reset_reg", "rst_n"]
+reason = "asynchronous assertion and synchronous release in each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds rst_n high through every capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_word[*]_reg"]
+to = ["u_ring.snapshot[*]_reg"]
+reason = "status word held in the core domain, taken by the ring domain after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["geometry_width[*]_reg", "geometry_height[*]_reg"]
+to = ["u_pixel_capture.next_width[*]_reg", "u_pixel_capture.next_height[*]_reg"]
+reason = "geometry held in the core domain until the synchronized request is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_output_fifo.u_fifo.memory[*][*]_reg", "u_input_fifo.u_fifo.memory[*][*]_reg"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["holding[*]_reg"]
+reason = "ring holding register, held until the core's synchronized request takes it"
+
 # PORT BUDGETS
 # Derived from the pad budgets in the specification, section Port budgets.
 [[timing.port]]

@@ -67,9 +67,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 9.434 -ignore_clock_latency -to [get_ports {irq status}]
 # irq and status have no receiving clock, so there is no hold relation to check
 set_false_path -hold -to [get_ports {irq status}]
-
-# SCAN DATA
-
-# scan_en is low in this mode, so no scan flip-flop selects its scan data input and
-# the chain connections carry no data. They are timed in shift mode.
-set_false_path -to [get_pins -hierarchical */SCD]

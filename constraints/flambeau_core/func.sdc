@@ -120,8 +120,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay 20.202 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_pix]
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pix]
 
-# SCAN DATA
-
-# scan_en is low in this mode, so no scan flip-flop selects its scan data input and
-# the chain connections carry no data. They are timed in shift mode.
-set_false_path -to [get_pins -hierarchical */SCD]
+# The one path from clk_pix to clk_ring is a scan chain's step from the pixel tree
+# to the ring tree, which carries no data in this mode. It is bounded like the
+# crossings above.
+set_max_delay 20.202 -ignore_clock_latency -from [get_clocks clk_pix] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_pix] -to [get_clocks clk_ring]

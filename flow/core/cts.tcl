@@ -31,6 +31,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# TEST CLOCK PINS
+# In the test modes core_clk reaches the pixel and ring trees through their
+# multiplexers. Left on the register tree, those inputs would be balanced
+# against its leaves and the two trees would start a whole tree late. They get
+# a short branch of their own instead.
+set test_clock_pins {}
+foreach inst $clock_cells {
+  foreach pin [$inst getITerms] {
+    if { [$pin isInputSignal] && [$pin getNet] != "NULL" && [[$pin getNet] getName] == "core_clk" } {
+      $pin disconnect
+      lappend test_clock_pins $pin
+    }
+  }
+}
+puts "Test clock pins taken off the tree: [llength $test_clock_pins]"
+
 # REGISTER TREES
 # The kit's fanout limit of 8 binds the clock buffers too.
 repair_clock_inverters
@@ -55,6 +71,17 @@ $sram_root setPlacementStatus PLACED
 [$sram_root findITerm X] connect $sram_net
 foreach pin $sram_clock_pins {
   $pin connect $sram_net
+}
+
+# TEST CLOCK BRANCH
+set test_net [odb::dbNet_create $block clk_core_test]
+set test_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] u_test_clock_root]
+$test_root setLocation [$port_box xMin] [expr { [$port_box yMin] - 30 * [$block getDbUnitsPerMicron] }]
+$test_root setPlacementStatus PLACED
+[$test_root findITerm A] connect $port_net
+[$test_root findITerm X] connect $test_net
+foreach pin $test_clock_pins {
+  $pin connect $test_net
 }
 foreach inst $clock_cells {
   $inst setDoNotTouch 1

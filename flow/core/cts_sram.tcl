@@ -2,12 +2,77 @@ set stage_input 4_1_tree.odb
 set ::clock_tree_built 1
 source $::env(CORE_ROOT)/flow/core/open.tcl
 
-# SRAM BRANCH
-# The tree builder runs in a session of its own for the branch, since a second
+# SRAM AND TEST CLOCK BRANCHES
+# The tree builder runs in a session of its own for the branches, since a second
 # run in the register trees' session fails its characterization (CTS-0065).
-clock_tree_synthesis -clk_nets clk_core_sram -sink_clustering_enable -sink_clustering_size 8 \
+# The clock multiplexers take the test branch at their inputs, so they are
+# released for the tree builder as in the register trees' session.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst isDoNotTouch] && [string match *clock*u_cell [$inst getName]] } {
+    $inst setDoNotTouch 0
+    lappend clock_cells $inst
+  }
+}
+clock_tree_synthesis -clk_nets {clk_core_sram clk_core_test} -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -apply_ndr none -dont_use_dummy_load
+
+foreach inst $clock_cells {
+  $inst setDoNotTouch 1
+}
+
+# GATED LEAVES
+# The tree builder leaves a gated clock with few registers unbuffered, and a
+# distant clock gate then drives their clock pins slowly. A buffer beside the
+# registers takes the net over.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set leaf_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set gated [$inst findITerm GCLK]
+  if { $gated == "NULL" || [$gated getNet] == "NULL" } {
+    continue
+  }
+  set net [$gated getNet]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] } {
+      lappend loads [$pin getInst]
+    }
+  }
+  if { [llength $loads] == 0 || [llength $loads] > 4 } {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [$load getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set x [expr { $x / [llength $loads] }]
+  set y [expr { $y / [llength $loads] }]
+  lassign [$inst getLocation] gate_x gate_y
+  if { abs($x - $gate_x) + abs($y - $gate_y) < 60 * $dbu } {
+    continue
+  }
+  set name "[$net getName]_leaf"
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+  set leaf_net [odb::dbNet_create [ord::get_db_block] $name]
+  $leaf_net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] } {
+      $pin disconnect
+      $pin connect $leaf_net
+    }
+  }
+  [$buffer findITerm X] connect $leaf_net
+  [$buffer findITerm A] connect $net
+  incr leaf_buffers
+}
+puts "Buffers at distant gated leaves: $leaf_buffers"
 
 # SRAM CLOCK LEAD
 # The branch is shorter than the register trees by more than the planned

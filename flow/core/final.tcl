@@ -13,25 +13,24 @@ check_power_grid -net VSS
 # on every metal.
 density_fill -rules $::env(FILL_CONFIG)
 
+# RESULTS
+# Written ahead of extraction, since extract_parasitics drops the router's
+# minimum-area patches from the wires.
+write_db $::env(CORE_BUILD_DIR)/6_final.odb
+write_def $::env(CORE_BUILD_DIR)/6_final.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $::env(CORE_BUILD_DIR)/6_final.v
+write_sdc -no_timestamp $::env(CORE_BUILD_DIR)/6_final.sdc
+
 # EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(CORE_BUILD_DIR)/6_final.spef
 read_spef $::env(CORE_BUILD_DIR)/6_final.spef
 
-# RESULTS
-write_db $::env(CORE_BUILD_DIR)/6_final.odb
-write_def $::env(CORE_BUILD_DIR)/6_final.def
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $::env(CORE_BUILD_DIR)/6_final.v
-write_sdc -no_timestamp $::env(CORE_BUILD_DIR)/6_final.sdc
-
 # REPORTS
-foreach corner {slow fast} {
-  puts "Corner $corner"
-  report_worst_slack -max -corner $corner -digits 3
-  report_worst_slack -min -corner $corner -digits 3
-  report_tns -corner $corner -digits 3
-}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 report_checks -path_delay max -group_path_count 3 -format end -corner slow
 report_checks -path_delay min -group_path_count 3 -format end -corner fast
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,4 +1,4 @@
-set stage_input 4_cts.odb
+set stage_input 4_5_hold.odb
 set ::clock_tree_built 1
 source $::env(CORE_ROOT)/flow/core/open.tcl
 
@@ -21,7 +21,7 @@ check_placement
 
 # TIMING AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 global_route -start_incremental

@@ -1,14 +1,21 @@
-read_db $::env(CORE_BUILD_DIR)/3_place.odb
+read_db $::env(CORE_BUILD_DIR)/$::env(IMAGE_DATABASE)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 
+# Routed databases show their signal layers, placed ones their cells
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Blockages/*" visible true
+if { $::env(IMAGE_DATABASE) != "3_place.odb" } {
+  gui::set_display_controls "Instances/Physical/*" visible false
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+}
 
 # Without an area save_image draws nothing in batch mode.
 save_image -width 640 -area [list 0 0 [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]] \
-  $::env(CORE_BUILD_DIR)/placed.png
+  $::env(CORE_BUILD_DIR)/$::env(IMAGE_FILE)
 
 exit

@@ -2,8 +2,37 @@ set stage_input 3_2_stitch.odb
 source $::env(CORE_ROOT)/flow/core/open.tcl
 set block [ord::get_db_block]
 
-# PORT BUFFERS
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+# DELAY LINES
+# The placer strings a delay line out along its route, and its weak cells then
+# drive long wires. Each line's cells move beside the cell or port that the line
+# drives, so only the wire into the line is long. Legalization follows below.
+set lines {}
+foreach inst [$block getInsts] {
+  if { [regexp {^(.*)/stage\[([0-9]+)\]\.u_cell$} [string map {\\ {}} [$inst getName]] - line stage] } {
+    dict lappend lines $line [list $stage $inst]
+  }
+}
+dict for {line stages} $lines {
+  set last [lindex [lindex [lsort -integer -index 0 $stages] end] 1]
+  set output [[$last findITerm X] getNet]
+  set target {}
+  foreach port [$output getBTerms] {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set target [list [$box xMin] [$box yMin]]
+  }
+  foreach pin [$output getITerms] {
+    if { $target == {} && [$pin isInputSignal] } {
+      set target [[$pin getInst] getLocation]
+    }
+  }
+  foreach entry $stages {
+    set inst [lindex $entry 1]
+    $inst setDoNotTouch 0
+    $inst setLocation {*}$target
+    $inst setDoNotTouch 1
+  }
+}
+puts "Delay lines moved beside their loads: [dict size $lines]"
 
 # FIXED LOADS ON INPUT PORTS
 # The resizer will not buffer a net that ends on a fixed cell (a clock
@@ -39,6 +68,11 @@ foreach port [$block getBTerms] {
   }
 }
 puts "Buffers beside fixed loads: $fixed_load_buffers"
+
+# PORT BUFFERS
+# After the buffers above, so that a port whose net also feeds a scan data pin
+# gets its own buffer too
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
 # NETS INTO FIXED CELLS
 # Nets into fixed cells (the delay lines and their inputs) are part of the
