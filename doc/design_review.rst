@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Data launched on the forwarded edge changes at the pins about 0.45 ns before pix_out_clk at the fast corner, where the -1.5 ns hold figure needs 1.55 ns after it. Slack is about -2 ns on all 14 outputs.
      - serious
      - Same-edge launch with a fixed delay line after the output registers, about 2.5 ns fast and 5.5 ns slow. One pad type for clock and data, registers and clock buffer at the east pins.
-     - sign-off timing of flambeau_chip in func at both corners (not yet run)
+     - flat timing of both netlists (``make check-flat-timing``, run "second route"): no pixel output among the worst paths at either corner. ``signoff`` on flambeau_chip misses them by 3.6 ns because the partition's Liberty view has no pix_in_clk to pix_out_clk arc, listed in signoff/pending
    * - DR-2
      - With an empty input FIFO for one cycle, a pixel starts on an odd cycle and its HIST read meets the previous pixel's write. About 180 counts a line are lost.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With 40 um channels between SRAMs, global routing of ten SRAMs failed in the kit's trials, and every north-south signal crosses a bank.
      - serious
      - 80 um gaps and 60 um west and east margins. A larger partition grows the core.
-     - global-route overflow of the first routed flambeau_core (not yet run); macro gaps held by the floorplan check in CI
+     - global route of both routed builds: 0 overflow, Metal2 at 33% and Metal3 at 28% of their resources; macro gaps held by the floorplan check in CI
    * - DR-9
      - After a reset at row 500 no curve build runs and the next frame adds to the old counts, so a flat tile wraps.
      - minor
@@ -61,12 +61,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Output row 0 would read rows -1 and -2 from uninitialized line buffers.
      - minor
      - Edge rows and columns are repeated, so no word outside the frame is read.
-     - gate-level simulation from random and all-ones starts (not yet run)
+     - ``signoff`` gatesim, all 11 runs on the synthesized and final netlists from three random starts and from all ones, passing
    * - DR-11
      - Short test frames are active 12.9% of the time, so power and IR drop would be judged at a sixth of the real SRAM activity.
      - minor
      - Power is taken over the active lines of the workload run.
-     - sign-off power and ir with the window from the workload's figures (not yet run)
+     - sign-off power and ir pass over the whole workload run; the window of its active lines is not set in the configuration yet, so that case is still open
    * - DR-12
      - An interrupt clear waits for a frame start.
      - minor

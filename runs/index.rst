@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Slack is at the slow corner in mode func with 5% OCV and 3% setup uncertainty, and at global placement it rests on placement-estimated wires. Area is standard cells without macros.
+One row for each run that decided something. Slack is at the slow corner in mode func with 5% OCV and 3% setup uncertainty, and at global placement it rests on placement-estimated wires. Routed runs give the sign-off command's figures with extracted parasitics, worst over the modes and corners. Cells count standard cells without macros and fillers.
 
 .. list-table::
    :header-rows: 1
@@ -46,5 +46,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - not run
      - 30,566
      - first-placement.rst
+   * - first route
+     - uncommitted tree after bf1fb4f
+     - GDS, signoff run on both levels
+     - +0.66 (flow, extracted)
+     - 0.00
+     - -6.20 (shift, slow)
+     - 0 (global route)
+     - 0 router, 9,720 Min_Area in sign-off
+     - 40,011
+     - first-route.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.
