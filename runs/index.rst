@@ -56,5 +56,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 9,720 Min_Area in sign-off
      - 40,011
      - first-route.rst
+   * - second route
+     - d822359
+     - GDS, signoff run on both levels
+     - -0.083
+     - -0.21
+     - -2.07 (func, slow)
+     - 0 (global route)
+     - 0 router, 0 Min_Area
+     - 40,149
+     - second-route.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

@@ -1,7 +1,7 @@
 Second route of flambeau_core and the chip around it
 ====================================================
 
-This build took the fixes of the first route (first-route.rst) through the whole partition flow of commit ``d822359``, then built the chip around it and ran ``signoff`` and the project's own scripts on both levels. It is the source of the README's figures.
+This build took the fixes of the first route (first-route.rst) through the whole partition flow of commit ``d822359`` with ``NUM_CORES=6``, then built the chip around it and ran ``signoff`` and the project's own scripts on both levels. It is the source of the README's figures.
 
 What changed
 ------------

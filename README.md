@@ -34,7 +34,7 @@ Closed:
 - Bit-exact reference model and the chip-level testbench. All 11 runs pass at RTL and on both gate netlists.
 - The partition flow from synthesis through scan stitching, clock trees, hold repair, routing, fill, GDS and the hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC), and the chip flow from the pad ring to GDS with seal ring and fill.
 - Equivalence, crossings, constraints, grid, IR drop, antenna and placement checks of the partition pass.
-- The project's own scripts: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check and flat timing.
+- The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, and the pad list check pass on the second route. Flat timing runs and fails, as listed in `signoff/pending`.
 
 Open, with figures in `signoff/pending`:
 - Setup of three pixel-input paths and hold of the scan inputs beside them, where hold buffers and the input window meet.
