@@ -61,7 +61,12 @@ Electrical, crossings, grid, IR drop, routing and the functional checks pass at 
 
 Own scripts on this build: scan shift simulation PASS (12 chains), four-state reset simulation PASS, utilization PASS (51.95% start, 56.0% final), clock skew and insertion delay PASS in every mode and corner, pad list check PASS, flat timing FAIL as above.
 
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit ``1d428dd`` with an empty build folder ran ``make views NUM_CORES=4`` to the GDS and all hand-off views in about 45 minutes. Global routing again left no overflow and detailed routing no violations. The flow's own two-corner report of that build reads setup -0.109 ns (TNS -0.185 ns) and hold -0.260 ns, against +0.054 ns and -0.237 ns at six threads, since the placer and router repeat exactly only at a fixed thread count. Sign-off was run on the six-thread build only.
+
 Not run or not finished
 -----------------------
 
-The KLayout extra rules are left out of DRC at both levels, as a release of this size leaves them out. The partition's Activ and Metal1 to Metal4 density was under its minimum in the first route (Activ 28.8%, Metal1 26.6%, Metal2 28.1%, Metal3 30.8%, Metal4 34.8%, against 35%); this build has the same fill.
+Both sign-off runs were stopped by the machine's out-of-memory killer during DRC, while two clean-clone builds ran beside them: the partition's run after power (its ir, drc and lvs did not finish) and the chip's during drc. DRC and LVS therefore have no result on this build at either level, and the electromigration script had no current files from it. The KLayout extra rules are left out of DRC at both levels, as a release of this size leaves them out. The partition's Activ and Metal1 to Metal4 density was under its minimum in the first route (Activ 28.8%, Metal1 26.6%, Metal2 28.1%, Metal3 30.8%, Metal4 34.8%, against 35%); this build has the same fill.

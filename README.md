@@ -19,13 +19,13 @@ Layout figures come from the second routed build of the partition, made by the f
 | Cells | about 31,000 | 30,566 synthesized without buffers and ties, 40,149 placed with buffers, hold and clock cells | synthesis, final database |
 | Starting utilization | 53% | 51.95% at the floorplan, 55.9% final | `make check-utilization` |
 | Global route overflow | none | 0 | flow, global route |
-| Static IR drop | 2% of 1.2 V in the partition | passes | `signoff` ir |
-| Electromigration | DC limits of the technology LEF | passes | `make check-electromigration` |
+| Static IR drop | 2% of 1.2 V in the partition | passes on the first route; the second route's run was stopped before ir | `signoff` ir |
+| Electromigration | DC limits of the technology LEF | passes on the first route (worst 0.52 of the limit) | `make check-electromigration` |
 | Scan shift | every chain | 12 chains of 496 or 497 flip-flops pass | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | all six known in 60,000 samples | `make check-reset` |
 | Mutants caught | 26 of 30, 14 of 20 | passes | `signoff` mutants |
 | RTL coverage | 90% of lines and branches | passes | `signoff` coverage |
-| DRC, LVS | no marker | see `signoff/pending` | `signoff` drc, lvs |
+| DRC, LVS | no marker | not finished: both runs were stopped out of memory during DRC | `signoff` drc, lvs |
 
 ## Closed and open
 
@@ -33,13 +33,14 @@ Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`).
 - Bit-exact reference model and the chip-level testbench. All 11 runs pass at RTL and on both gate netlists.
 - The partition flow from synthesis through scan stitching, clock trees, hold repair, routing, fill, GDS and the hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC), and the chip flow from the pad ring to GDS with seal ring and fill.
-- Equivalence, crossings, constraints, grid, IR drop, antenna and placement checks of the partition pass.
+- Equivalence, crossings, constraints, routing, grid, power, antenna and placement checks of the partition pass.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, and the pad list check pass on the second route. Flat timing runs and fails, as listed in `signoff/pending`.
 
 Open, with figures in `signoff/pending`:
 - Setup of three pixel-input paths and hold of the scan inputs beside them, where hold buffers and the input window meet.
 - 31 pins over the slew limit and six ring clock pins over 150 ps at the typical corner.
-- Density of Activ and Metal1 to Metal4 in the partition's GDS. Decap cells and a denser metal fill are the next step.
+- DRC and LVS of both levels, and IR drop and electromigration of the second route, which did not finish. On the first route the partition's Activ and Metal1 to Metal4 density was under 35%; decap cells and a denser metal fill are the next step.
+- The spare-cell pool beside RG0 and RG1 is not placed yet.
 - At the chip: output setup into 10 pF, the input pads' load from long routes, constraints of the partition's clock pins in the test modes, and LVS until the partition's own DRC and LVS pass.
 - The production-revision ECO.
 
