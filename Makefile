@@ -41,7 +41,7 @@ CORE_SYNTH = $(CORE_ORFS) clean_synth synth && cp $(CORE_RESULTS)/1_synth.odb $(
 CORE_IMAGE = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) QT_QPA_PLATFORM=offscreen \
   IMAGE_DATABASE=$(1) IMAGE_FILE=$(2) openroad -gui -no_init -threads $(NUM_CORES) flow/core/image.tcl
 
-.PHONY: synth scan floorplan place stitch resize cts global_route route eco final gds views hold image routed-image ci-place
+.PHONY: synth scan floorplan place stitch resize cts global_route route eco drive final gds views hold image routed-image ci-place
 
 synth:
 	@mkdir -p $(CORE_BUILD)
@@ -102,8 +102,17 @@ CORE_ECO = $(call CORE_ECO_ROUND,func,5_2_route.odb,5_3_eco_func.odb) && \
 eco: route
 	$(call content_stage,eco,$(CORE_BUILD)/5_2_route.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/eco.tcl $(wildcard constraints/flambeau_core/*.sdc) $(CORE_CONFIG),$(CORE_BUILD)/5_3_eco.odb,$(CORE_ECO))
 
-final: eco
-	$(call content_stage,final,$(CORE_BUILD)/5_3_eco.odb flow/core/open.tcl flow/core/final.tcl flow/core/fill.json $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call core_stage,final,6_final))
+# Drivers sized up on the extracted routing where the ECO's repeaters are too weak
+CORE_DRIVE = $(CORE_ORFS) run ECO_INPUT=5_3_eco.odb \
+  RUN_SCRIPT=$(abspath flow/core/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract && \
+  $(CORE_ORFS) run ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_drive.odb \
+  RUN_SCRIPT=$(abspath flow/core/drive.tcl) RUN_LOG_NAME_STEM=5_4_drive
+
+drive: eco
+	$(call content_stage,drive,$(CORE_BUILD)/5_3_eco.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/drive.tcl constraints/flambeau_core/func.sdc $(CORE_CONFIG),$(CORE_BUILD)/5_4_drive.odb,$(CORE_DRIVE))
+
+final: drive
+	$(call content_stage,final,$(CORE_BUILD)/5_4_drive.odb flow/core/open.tcl flow/core/final.tcl flow/core/fill.json $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call core_stage,final,6_final))
 
 # GDS
 # The layer properties file finds its LEF files relative to the DEF's folder,
