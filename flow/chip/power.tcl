@@ -19,12 +19,13 @@ pdngen
 # STRAPS
 # pdngen reaches neither the supply rails of these pads, which stop 2 um short
 # of the inner edge, nor the partition's ring inside its abstract, so the
-# straps are drawn here. The pad straps take most of the pad pin's width; the
-# whole core draws under 100 mA.
+# straps are drawn here. The pad straps are 28 um wide, under the 30 um above
+# which the kit's rules want slits in TopMetal1 and TopMetal2, and the whole
+# core draws under 100 mA.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set partition [[$block findInst u_core] getBBox]
-set pad_strap_width [ord::microns_to_dbu 40]
+set pad_strap_width [ord::microns_to_dbu 28]
 foreach net {VDD VSS} {
   set strap_wire($net) [odb::dbSWire_create [$block findNet $net] ROUTED]
 }
@@ -65,15 +66,70 @@ proc reach_bar {rect bar} {
   return [odb::new_Rect [expr {[$rect xMax] - $overlap}] [$rect yMin] [$bar xMax] [$rect yMax]]
 }
 
+# The part of rect that keeps clear of the net's TopVia2 arrays, or nothing.
+# A strap that crosses a ring corner, or lies on a pad strap, would otherwise
+# get an array overlapping or beside pdngen's, closer than the cut spacing.
+proc clear_of_vias {net rect} {
+  set gap [ord::microns_to_dbu 1.1]
+  set x0 [$rect xMin]
+  set y0 [$rect yMin]
+  set x1 [$rect xMax]
+  set y1 [$rect yMax]
+  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via == "NULL"} {
+        set via [$box getTechVia]
+      }
+      if {[[$via getTopLayer] getName] != "TopMetal2"} {
+        continue
+      }
+      set bx0 [expr {[$box xMin] - $gap}]
+      set by0 [expr {[$box yMin] - $gap}]
+      set bx1 [expr {[$box xMax] + $gap}]
+      set by1 [expr {[$box yMax] + $gap}]
+      if {$bx0 >= $x1 || $bx1 <= $x0 || $by0 >= $y1 || $by1 <= $y0} {
+        continue
+      }
+      set best {}
+      set best_area 0
+      foreach part [list [list $x0 $y0 [expr {min($x1, $bx0)}] $y1] [list [expr {max($x0, $bx1)}] $y0 $x1 $y1] \
+                         [list $x0 $y0 $x1 [expr {min($y1, $by0)}]] [list $x0 [expr {max($y0, $by1)}] $x1 $y1]] {
+        lassign $part px0 py0 px1 py1
+        set area [expr {double($px1 - $px0) * ($py1 - $py0)}]
+        if {$px1 > $px0 && $py1 > $py0 && $area > $best_area} {
+          set best $part
+          set best_area $area
+        }
+      }
+      if {$best == {}} {
+        return {}
+      }
+      lassign $best x0 y0 x1 y1
+    }
+  }
+  return [odb::new_Rect $x0 $y0 $x1 $y1]
+}
+
 # TopVia2 array after the kit's viagen67 rule, in database units
 proc add_via_array {wire rect} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  set rect [clear_of_vias [[$wire getNet] getName] $rect]
+  if {$rect == {}} {
+    return
+  }
   set cut 900
   set pitch 1960
   set enclosure 550
   set columns [expr {([$rect dx] - 2 * $enclosure - $cut) / $pitch + 1}]
   set rows [expr {([$rect dy] - 2 * $enclosure - $cut) / $pitch + 1}]
+  if {$columns < 1 || $rows < 1} {
+    return
+  }
   set name "topvia2_${columns}x${rows}"
   set via [$block findVia $name]
   if {$via == "NULL"} {
