@@ -128,14 +128,26 @@ set prefix "$mode $corner"
 lassign [dict get $corner_views $corner] corner_name stdcell_view io_view sram_view
 
 # LIBRARIES
-# The SRAM views are those of the macros that the partition's netlist uses.
+# Standard cells and SRAMs are read as the flow and both levels' sign-off
+# read them. The kit's own copies are a later revision
+# (0.1.4 against 0.1.3) whose cells read up to 5% slower at the slow corner,
+# so mixing them in here would time a netlist that nothing else was built or
+# judged against. The I/O pads come from the kit, as at the chip's sign-off.
+# The SRAM views are those of the macros that the partition's netlist uses,
+# from the platform where it has them and from the kit otherwise.
 set channel [open $core_netlist]
 set macros [lsort -unique [regexp -all -inline -line {^\s*RM_IHPSG13_\w+} [read $channel]]]
 close $channel
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set libraries [list $kit/sg13g2_stdcell/lib/$stdcell_view.lib $kit/sg13g2_io/lib/$io_view.lib]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set libraries [list $platform/$stdcell_view.lib $kit/sg13g2_io/lib/$io_view.lib]
 foreach macro $macros {
-  lappend libraries $kit/sg13g2_sram/lib/[string trim $macro]_$sram_view.lib
+  set view [string trim $macro]_$sram_view.lib
+  if { [file exists $platform/$view] } {
+    lappend libraries $platform/$view
+  } else {
+    lappend libraries $kit/sg13g2_sram/lib/$view
+  }
 }
 foreach library $libraries {
   if { ![file readable $library] } {
@@ -245,7 +257,26 @@ if { [llength $spef_problems] > 0 } {
   report 0 "$prefix parasitics" "[llength $spef_problems] warnings reading SPEF, first: [lindex $spef_problems 0]"
 }
 
-# An output with no net, such as a spare cell's, has nothing to annotate.
+# An output with no net, such as a spare cell's, has nothing to annotate, and
+# neither has an output pad's pin that meets its bond pad by abutment, with no
+# wire between them. Every other load on such a net must be a bond pad or a
+# port.
+proc bond_pad_net { pin } {
+  global black_box_masters
+  set net [get_nets -quiet -of_objects $pin]
+  set bond_pads 0
+  foreach load [get_pins -quiet -of_objects $net] {
+    if { [get_full_name $load] == [get_full_name $pin] } {
+      continue
+    }
+    if { [get_property [get_cells -of_objects $load] ref_name] ni $black_box_masters } {
+      return 0
+    }
+    incr bond_pads
+  }
+  return [expr { $bond_pads > 0 }]
+}
+
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -255,6 +286,7 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation - listed] ||
 } else {
   set unannotated {}
   set open_outputs 0
+  set bond_pad_outputs 0
   set section {}
   foreach line [split $annotation "\n"] {
     if { [regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line - section] } {
@@ -267,15 +299,18 @@ if { ![regexp {Found (\d+) unannotated drivers} $annotation - listed] ||
     # The timer gives NULL for the net of an unconnected pin
     if { [get_nets -quiet -of_objects [get_pins -quiet $name]] in {{} NULL} } {
       incr open_outputs
+    } elseif { [bond_pad_net [get_pins -quiet $name]] } {
+      incr bond_pad_outputs
     } else {
       lappend unannotated $name
     }
   }
-  if { [llength $unannotated] + $open_outputs != $listed } {
-    report 0 "$prefix parasitic annotation" "$listed unannotated drivers counted, [expr { [llength $unannotated] + $open_outputs }] listed"
+  set counted [expr { [llength $unannotated] + $open_outputs + $bond_pad_outputs }]
+  if { $counted != $listed } {
+    report 0 "$prefix parasitic annotation" "$listed unannotated drivers counted, $counted listed"
   } else {
     report [expr { [llength $unannotated] == 0 && $partial == 0 }] "$prefix parasitic annotation" \
-      "[llength $unannotated] drivers unannotated, $partial partially, $open_outputs outputs with no net left out[expr { [llength $unannotated] ? ", first [lindex $unannotated 0]" : "" }]"
+      "[llength $unannotated] drivers unannotated, $partial partially, $open_outputs outputs with no net and $bond_pad_outputs pad pins on bond pads left out[expr { [llength $unannotated] ? ", first [lindex $unannotated 0]" : "" }]"
   }
 }
 
