@@ -22,16 +22,16 @@ flambeau_core,bench_active_start_ns,3.03888e+06
 flambeau_core,bench_core_clocks_per_pixel,2
 flambeau_core,bench_latency_pix_clocks,1686
 flambeau_core,bench_latency_spread_pix_clocks,0
-flambeau_core,cell_area_um2,803445
+flambeau_core,cell_area_um2,803634
 flambeau_core,core_area_um2,3.74562e+06
 flambeau_core,die_area_um2,3.98338e+06
 flambeau_core,excepted_endpoints,25392
 flambeau_core,exceptions,30
-flambeau_core,hold_slack_ns,0.043953
+flambeau_core,hold_slack_ns,0.043951
 flambeau_core,max_delays_ns,29.636
 flambeau_core,period_ns,9.434
-flambeau_core,power_mw,43.3763
-flambeau_core,setup_slack_ns,0.010378
+flambeau_core,power_mw,43.3741
+flambeau_core,setup_slack_ns,0.041326
 flambeau_core,synth_cells,37882
 flambeau_core,timed_endpoints,56020
-flambeau_core,wire_length_um,2.17412e+06
+flambeau_core,wire_length_um,2.17432e+06
