@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Data launched on the forwarded edge changes at the pins about 0.45 ns before pix_out_clk at the fast corner, where the -1.5 ns hold figure needs 1.55 ns after it. Slack is about -2 ns on all 14 outputs.
      - serious
      - Same-edge launch with a fixed delay line after the output registers, about 2.5 ns fast and 5.5 ns slow. One pad type for clock and data, registers and clock buffer at the east pins.
-     - ``signoff`` on flambeau_chip in func at every corner through the partition's views, run "fourth route": all 14 outputs meet setup and hold
+     - ``signoff`` on flambeau_chip in func at every corner through the partition's views, runs "fourth route" and "fifth route": all 14 outputs meet setup and hold
    * - DR-2
      - With an empty input FIFO for one cycle, a pixel starts on an odd cycle and its HIST read meets the previous pixel's write. About 180 counts a line are lost.
      - serious
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Short test frames are active 12.9% of the time, so power and IR drop would be judged at a sixth of the real SRAM activity.
      - minor
      - Power is taken over the active lines of the workload run.
-     - sign-off power and ir over the workload's active lines (``[power]`` from_ns and to_ns, 3.04 to 4.13 ms of the run), run "fourth route"
+     - sign-off power and ir over the workload's active lines (``[power]`` from_ns and to_ns, 3.04 to 4.13 ms of the run), runs "fourth route" and "fifth route"
    * - DR-12
      - An interrupt clear waits for a frame start.
      - minor

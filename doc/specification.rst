@@ -846,4 +846,11 @@ The tree builder hangs a few registers on buffers of a higher level, beside leaf
 
 Hold is repaired after the trees in each mode and at each corner in a session of its own, as the sign-off timing reads them. With both corners loaded in one session the ports' reference clock took the slow corner's latency at the fast corner too, and hold at the pixel and ring inputs looked met when it was not.
 
-Setup repair after global routing keeps every buffer, since removing them took out hold buffers of the test modes, which that session does not time. After detailed routing an ECO stage extracts the routed wires, repairs slew, capacitance, fanout and hold in mode func on both corners with those parasitics, and routes again only the nets that it touched.
+Setup repair after global routing keeps every buffer, since removing them took out hold buffers of the test modes, which that session does not time. After detailed routing an ECO stage extracts the routed wires, repairs slew, capacitance, fanout and hold in mode func on both corners with those parasitics, repairs the hold of the test modes in a second round, and routes again only the nets that each round touched.
+
+The resizer has no wire parasitics for the nets that it makes in the ECO stage, so its repeaters on long routes came out as the smallest buffer. A drive round follows on the extracted routing. Each driver of a net whose slow-corner slew exceeds 75% of its limit is sized up one step at a time, and so is the driver of a flip-flop clock pin above 0.19 ns at the slow corner, which is about 0.12 ns at the typical corner where the clock slew limit of 0.15 ns applies. Other clock nets are left as built, so that the SRAM branch keeps its lead. The round sized 47 buffers from sg13g2_buf_1 to sg13g2_buf_2 and two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16, and left worst setup and hold where they were.
+
+Chip supply
+-----------
+
+The chip's core supply ring lies in the channel between the pads and the partition, 7 um inside the pads, with 20 um bars on TopMetal2 (north and south) and TopMetal1 (west and east) and VSS on the partition's side. Each core supply pad joins the ring by a strap of 28 um, on TopMetal2 from a VDD pad and on TopMetal1 from a VSS pad. The straps stay under 30 um, above which the kit's rules want slits in the top metals, and the whole core draws under 100 mA. The partition's TopMetal1 and TopMetal2 straps that end within 20 um of its edge are carried on to the ring. A TopVia2 array where a strap crosses a bar keeps 1.1 um clear of the net's other arrays, because the ring corners and the pad straps already hold arrays that a second one would overlap.

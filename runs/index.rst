@@ -86,5 +86,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (partition); chip 156
      - 42,397
      - fourth-route.rst
+   * - fifth route
+     - 452bfe2
+     - GDS, signoff run on both levels
+     - +0.041
+     - 0.00
+     - +0.044 (func, fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (partition); chip 0
+     - 42,408
+     - fifth-route.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

@@ -4,17 +4,18 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 ![Routed flambeau_core](runs/routed.png)
 
-This repository is not signed off. Both levels are built by `make` from the checkout to GDS, and `signoff` has run on each level in every mode at the slow, typical and fast corners. What it still finds is listed, with its figure and cause, in `signoff/pending`. On the fourth route the partition's run ends SIGNOFF OPEN, with every failure listed, and the chip's run ends SIGNOFF FAIL on its DRC (repeated alone, 156 markers), on the levels check, which waits for the partition's PASS, and on three pending rows that it found with nothing left under them and that are now removed.
+This repository is not signed off as a chip. Both levels are built by `make` from the checkout to GDS, and `signoff` has run on each level in every mode at the slow, typical and fast corners. On the fifth route the partition `flambeau_core` gives SIGNOFF PASS. The chip's run leaves open only what stands in `signoff/pending`: its test modes, which `signoff` cannot time through the partition's views (`tool:` rows, with the flat timing script standing in), and nothing else: its DRC, which the fourth route failed with 156 markers on the supply connections by the pad ring, now finds none.
 
 ## Targets and measured results
 
-Layout figures come from the fourth routed build of the partition, made by the flow of commit `133f584` (run "fourth route" in `runs/index.rst`), from `signoff run` on it and on the chip around it, and from the project's own scripts on that build.
+Layout figures come from the fifth routed build of the partition, made by the flow of commit `452bfe2` (run "fifth route" in `runs/index.rst`), from `signoff run` on it and on the chip around it, and from the project's own scripts on that build.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 106 MHz (9.434 ns) at slow, 1.08 V, 125 C, 5% OCV | met in every mode and corner, worst +0.010 ns | `signoff` slack, flambeau_core |
+| Core clock, setup | 106 MHz (9.434 ns) at slow, 1.08 V, 125 C, 5% OCV | met in every mode and corner, worst +0.041 ns | `signoff` slack, flambeau_core |
 | Hold | closed at every corner | met in every mode and corner, worst +0.044 ns | `signoff` slack, flambeau_core |
-| Pixel outputs | 8.0 ns setup, -1.5 ns hold against pix_out_clk into 10 pF | met at every corner | `signoff` slack, flambeau_chip, func |
+| Pixel outputs | 8.0 ns setup, -1.5 ns hold against pix_out_clk into 10 pF | met at every corner, worst setup +2.034 ns, hold +1.065 ns | `signoff` slack, flambeau_chip, func |
+| Flat timing of both levels | every mode and corner | met, worst setup +0.081 ns (func slow), hold +0.065 ns (shift fast) | `make check-flat-timing` |
 | Latency, input pixel to output pixel | at most 1,690 pixel clocks, identical every frame | 1,686, spread 0 | bench `workload`, 3 frames |
 | Core clocks per pixel | at most 2.0 | 2.000 | bench `throughput` |
 | Cells | about 31,000 | 30,489 logic cells synthesized, 37,882 with buffers and ties | `signoff` size |
@@ -22,30 +23,31 @@ Layout figures come from the fourth routed build of the partition, made by the f
 | Global route overflow | none | 0 | flow, global route |
 | Static IR drop | 2% of 1.2 V in the partition, 1% at the top | 0.14% in the partition; the chip's own run passes ir | `signoff` ir |
 | Electromigration | DC limits of the technology LEF | passes, worst 0.349 of the limit (VDD Metal1) | `make check-electromigration` |
-| Slew | 1 ns, and the Liberty limits | 44 pins over at slow in the partition, worst 1.412 ns | `signoff` electrical |
-| Clock pin slew | 150 ps at typical | 3 pins at 159 ps | `signoff` clocks |
+| Slew | 1 ns, and the Liberty limits | no pin over; worst 0.570 ns of 0.595 at an RG1 data input (slow) | `signoff` electrical |
+| Clock pin slew | 150 ps at typical | worst 119 ps | `signoff` clocks |
 | Scan shift | every chain | 12 chains of 496 or 497 flip-flops pass in 1,137 cycles on the final netlist | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | all known in 60,000 samples | `make check-reset` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff` coverage |
-| DRC, LVS | no marker | partition: DRC 0 and LVS pass; chip: 156 markers on the supply connections by the pad ring (TopVia2 width and spacing, TopMetal slits); LVS passes 23 of 24 items and waits on the partition's PASS | `signoff` drc, lvs |
+| DRC, LVS | no marker | partition: DRC 0 and LVS pass; chip: DRC 0 with the kit's extra rules (993 markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted), LVS pass | `signoff` drc, lvs |
 
 ## Closed and open
 
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`).
 - Bit-exact reference model and the chip-level testbench. All 11 runs pass at RTL and on both gate netlists. The three surviving mutants are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
-- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round ECO on the routed database, fill, GDS and the hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC), and the chip flow from the pad ring to GDS with seal ring and fill.
-- Timing of the partition in every mode and corner, and of the chip in mode func through the partition's views.
+- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round ECO and a drive round on the routed database, fill, GDS and the hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC), and the chip flow from the pad ring to GDS with seal ring and fill.
+- Sign-off of the partition: SIGNOFF PASS on the fifth route, every check in every mode and corner.
+- Timing of the chip in mode func through the partition's views, and of both levels flat in every mode and corner. The chip's LVS, which takes the partition as clean from its PASS, and the levels check.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, and the floorplan and spare-cell check in CI.
 
 Open, with figures in `signoff/pending`:
-- Slew on 44 pins of the partition at the slow corner, most of them the SRAM data inputs of RG0 and RG1, and three clock pins at 159 ps at the typical corner.
-- The chip's test modes through the partition's views, which carry functional arcs only. `signoff` takes one view per corner in every mode, so this stands as a `tool:` row, and the flat timing script times the test modes across both netlists.
-- Flat timing of both netlists: setup -0.156 ns on one internal path of the partition that its own sign-off meets, and 18 output pad nets without parasitics.
-- The chip's LVS takes the partition as clean only once the partition's own run gives SIGNOFF PASS.
-- DRC of the chip: 140 TopVia2 markers and 16 slit markers on the supply connections by the pad ring, found by a run of DRC alone after the full run's decks were stopped by the out-of-memory killer.
+- The chip's test modes through the partition's views, which carry functional arcs only. `signoff` takes one view per corner in every mode, and a try with mode variables in the view's path showed that they do not reach `[[macro]]` paths. This stands as `tool:` rows, and the flat timing script times the test modes across both netlists, where they are met.
 - The production-revision ECO.
+
+Weaknesses seen but not failing:
+- The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision, func slow setup reads -0.156 ns at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D` and fast hold +0.036 ns (`runs/fifth-route.rst`).
+- The worst slew is 96% of the limit, at an RG1 data input, and the worst hold in the partition is +0.044 ns at a pixel input.
 
 ## RTL freeze
 
@@ -69,4 +71,4 @@ The project needs the installed tools: `signoff` (the project's sign-off), OpenR
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own scripts |
 | `make scan-shift`, `check-reset`, `check-utilization`, `check-electromigration`, `check-clock-skew`, `check-flat-timing`, `check-pad-list` | the own scripts one by one |
 
-Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. A full build of the partition takes about an hour on 6 to 8 threads, and a sign-off run of it about 40 minutes. The chip builds in about 10 minutes. Run the two levels' sign-off one after the other, since the chip's DRC alone takes up to 40 GB.
+Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. A full build of the partition takes about three hours on 6 to 8 threads, and a sign-off run of it about 40 minutes. The chip builds in about 10 minutes. Run the two levels' sign-off one after the other, since the chip's DRC alone takes up to 40 GB.
