@@ -205,9 +205,11 @@ signoff: signoff-core signoff-chip signoff-scripts
 signoff-core: views
 	signoff run signoff/flambeau_core.toml
 
+# The chip's DRC runs the kit's extra rules, whose decks took up to 24 GB each,
+# so its run keeps to one core. It took 87 minutes on the fifth route.
 signoff-chip: views
 	$(MAKE) --no-print-directory chip-synth chip-gds
-	signoff run signoff/flambeau_chip.toml
+	signoff run signoff/flambeau_chip.toml -j 1
 
 signoff-scripts: signoff-core signoff-chip
 	$(MAKE) --no-print-directory -k scan-shift check-reset check-utilization check-electromigration \

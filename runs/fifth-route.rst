@@ -1,7 +1,7 @@
 Fifth route: drive round, chip supply straps and flat timing libraries
 =====================================================================
 
-This build continued the fourth route (fourth-route.rst) from its ECO database with the flow of commit ``452bfe2``, ``NUM_CORES=6``. Every stage up to the ECO was unchanged, so only the new drive round, fill, GDS and the views ran again. The chip was built around it, and ``signoff`` and the project's own scripts ran on both levels. It is the source of the README's figures.
+This build continued the fourth route (fourth-route.rst) from its ECO database with the flow of commit ``452bfe2``, ``NUM_CORES=6``. Every stage up to the ECO was unchanged, so only the new drive round, fill, GDS and the views ran again. The chip was built around it, and ``signoff`` and the project's own scripts ran on both levels. It is the source of the README's figures. The partition gives SIGNOFF PASS, and the chip SIGNOFF OPEN with only its test modes open.
 
 Slew on the partition
 ---------------------
@@ -86,10 +86,19 @@ A run of every check but drc, lvs and levels (-j 4), then a run of those three a
 
 Those rows are removed. In mode func the pixel outputs meet setup by 2.034 ns and hold by 1.065 ns at worst, and the pixel inputs setup by 0.954 ns and hold by 0.413 ns. The test modes remain untimed through the views (the ``tool:`` rows). A try with a ``[[mode]]`` variable in the path of the partition's Liberty failed at once (``there is no file build/flambeau_core/views/$view/...``), so mode variables do not reach ``[[macro]]`` paths, and the rows stand.
 
+A full run of the chip on one core (``-j 1``, 87 minutes), started after the rows were removed, then ended::
+
+    PASS  drc          3 of 3 items passed, 2242 s
+    PASS  lvs          23 of 23 items passed, 975 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF OPEN flambeau_chip (not signed off): 28 passed; open: slack, constrained; not applicable: frozen, rebuilt, faults, record
+
+Every failing item of slack and constrained lies under a ``tool:`` row. The chip's power reads 66.8 mW, where the fourth route's read 23.4 mW. The difference is the partition's 43.4 mW, which the chip counts from the partition's own run once that run has passed. The Makefile's chip sign-off now runs on one core, since the extra rules' decks ran out of memory beside other work in the fourth route.
+
 Flat timing
 -----------
 
-The fourth route's flat timing read -0.156 ns of setup at ``u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D``, where the partition's own sign-off read +0.267 ns. A stage-by-stage comparison of the two reports showed the clock paths alike to within 0.06 ns, and every cell of the data path about 5% slower in the flat session, with its net loads 2 to 5% higher. The script read the kit's standard-cell and SRAM Liberty (revision 0.1.4 of the standard cells), while the flow and both levels' sign-off read the flow platform's copies (revision 0.1.3). The script now reads the Liberty that the flow and sign-off read. On the same netlists and SPEFs the path then reads +0.267 ns, as in the partition.
+The fourth route's flat timing read -0.156 ns of setup at ``u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D``, where the partition's own sign-off read +0.267 ns. A stage-by-stage comparison of the two reports showed the clock paths alike to within 0.06 ns, and every cell of the data path about 5% slower in the flat session, with its net loads 2 to 5% higher. The script read the kit's standard-cell and SRAM Liberty (revision 0.1.4 of the standard cells), while the flow and both levels' sign-off read the flow platform's copies (revision 0.1.3). The script now reads the Liberty that the flow and sign-off read. On the same netlists and SPEFs the path then reads +0.267 ns, as in the partition. A session with the kit's revision on the fifth route's netlists still reads -0.156 ns there (func slow) and +0.036 ns of hold at func fast, which integration should know if it times with that revision.
 
 The 18 output pad pins whose nets reach only their bond pads meet them by abutment and carry no wire, so the script leaves them out of the annotation count and prints how many it left out. A SPEF with one partition net cut out still fails it (``1 drivers unannotated ... first u_core/_58445_/Y``).
 

@@ -9,10 +9,10 @@ flambeau_chip,core_area_um2,4.48084e+06
 flambeau_chip,die_area_um2,7.6176e+06
 flambeau_chip,excepted_endpoints,30
 flambeau_chip,exceptions,18
-flambeau_chip,hold_slack_ns,0.413096
+flambeau_chip,hold_slack_ns,0.413086
 flambeau_chip,max_delays_ns,24.89
 flambeau_chip,period_ns,9.434
-flambeau_chip,power_mw,23.3888
+flambeau_chip,power_mw,66.7629
 flambeau_chip,setup_slack_ns,0.953577
 flambeau_chip,synth_cells,40
 flambeau_chip,timed_endpoints,46

@@ -4,7 +4,7 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 ![Routed flambeau_core](runs/routed.png)
 
-This repository is not signed off as a chip. Both levels are built by `make` from the checkout to GDS, and `signoff` has run on each level in every mode at the slow, typical and fast corners. On the fifth route the partition `flambeau_core` gives SIGNOFF PASS. The chip's run leaves open only what stands in `signoff/pending`: its test modes, which `signoff` cannot time through the partition's views (`tool:` rows, with the flat timing script standing in), and nothing else: its DRC, which the fourth route failed with 156 markers on the supply connections by the pad ring, now finds none.
+This repository is not signed off as a chip. Both levels are built by `make` from the checkout to GDS, and `signoff` has run on each level in every mode at the slow, typical and fast corners. On the fifth route the partition `flambeau_core` gives SIGNOFF PASS. The chip's full run ends SIGNOFF OPEN. It fails only on its test modes, which `signoff` cannot time through the partition's views. They stand in `signoff/pending` as `tool:` rows, and the flat timing script times them instead. The chip's DRC, which found 156 markers on the supply connections by the pad ring in the fourth route, finds none.
 
 ## Targets and measured results
 
@@ -71,4 +71,4 @@ The project needs the installed tools: `signoff` (the project's sign-off), OpenR
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own scripts |
 | `make scan-shift`, `check-reset`, `check-utilization`, `check-electromigration`, `check-clock-skew`, `check-flat-timing`, `check-pad-list` | the own scripts one by one |
 
-Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. A full build of the partition takes about three hours on 6 to 8 threads, and a sign-off run of it about 40 minutes. The chip builds in about 10 minutes. Run the two levels' sign-off one after the other, since the chip's DRC alone takes up to 40 GB.
+Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. A full build of the partition takes about three hours on 6 to 8 threads, and a sign-off run of it about 40 minutes. The chip builds in about 10 minutes, and its sign-off run takes about 90 minutes on one core. Run the two levels' sign-off one after the other, since the chip's DRC alone takes up to 40 GB.
