@@ -6,7 +6,7 @@ This build continued the fourth route (fourth-route.rst) from its ECO database w
 Slew on the partition
 ---------------------
 
-The fourth route left 44 pins over their slew limit at the slow corner. Every one of them sat on a net driven by sg13g2_buf_1 (48 nets) or sg13g2_buf_2 (1 net), and all but a few of those buffers were made by the ECO's func round (``wire*``, ``load_slew*``, ``fanout*``), on routes of 300 to 950 um. The func round's log gives the cause::
+The fourth route left 44 pins over their slew limit at the slow corner. A probe with sign-off's parasitics found those pins, and every other pin above 75% of its limit, on 49 nets driven by sg13g2_buf_1 (48) or sg13g2_buf_2 (1) over 30 to 950 um. 44 of those buffers (``wire*``, ``load_slew*``) were made by the ECO's func round, and the rest by the repairs before the tree. The func round's log gives the cause::
 
     [WARNING EST-0027] no estimated parasitics. Using wire load models.
     [INFO RSZ-0034] Found 182 slew violations.
@@ -16,12 +16,13 @@ The resizer saw the violations on the extracted wires, but it had no parasitics 
 
 The three clock pins at 159 ps were grid_read_address[6] and [7] and u_frame_control/pending_est_high[11], which hang on two far-load buffers (sg13g2_buf_8) of the tree stage together with six leaf buffers up to 500 um apart.
 
-The fix is a drive round after the ECO (flow/core/drive.tcl). It reads the extracted routing and sizes up, one step a pass, the driver of every net whose slow-corner slew exceeds 75% of its limit, and the driver of every flip-flop clock pin above 0.19 ns at the slow corner. Other clock nets are left alone. The first version also sized the two far-load buffers of the SRAM branch, whose pins passed 75% of their 1 ns limit at slow. That moved the SRAM clock 0.25 ns earlier and cut the worst setup slack in the round's own timing from 0.288 to 0.031 ns, so the run was stopped and clock nets were taken out of the signal criterion. The round then read::
+The fix is a drive round after the ECO (flow/core/drive.tcl). It reads the extracted routing and sizes up, one step a pass, the driver of every net whose slow-corner slew exceeds 75% of its limit, and the driver of every flip-flop clock pin above 0.19 ns at the slow corner. Other clock nets are left alone. The first version also sized the two far-load buffers of the SRAM clock branch, since it counted the SRAM clock pins with the SRAM inputs and the SRAM clock nets with the signal nets. That moved the SRAM clock 0.25 ns earlier and cut the worst setup slack in the round's own timing from 0.288 to 0.031 ns, so the run was stopped, and clock nets and the SRAM clock pins were taken out of those criteria. The round then read, with the same worst slack before and after the sizing::
 
     Drive pass 1: 49 drivers sized up
     Drive pass 2: 0 drivers sized up
-    worst slack max 0.288 (before 0.288)
-    worst slack min -0.469 (before -0.469)
+    Drive: 49 drivers sized up
+    worst slack max 0.288
+    worst slack min -0.469
     Drive nets touched: 156
 
 47 buffers went from sg13g2_buf_1 to sg13g2_buf_2 and the two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16. Detailed routing of the 156 touched nets ended with 0 violations, one antenna round added 11 diodes, and the second found none. The round's worst hold of -0.469 ns is its own view with both corners in one session, as in the ECO rounds. Sign-off, one corner at a time, reads +0.044 ns.
