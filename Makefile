@@ -140,13 +140,19 @@ gds: final
 	$(call content_stage,gds,$(CORE_BUILD)/6_final.def flow/core/gds_fill.py,$(CORE_BUILD)/6_final.gds,$(CORE_GDS))
 
 # HAND-OFF VIEWS
-# Liberty for each corner in a session of its own
+# Liberty for each corner in a session of its own: the functional mode at every
+# corner, and the test modes, whose registers all take clk_test, at the slow and
+# fast corners that the chip times them at
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-CORE_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(CORE_ORFS) run VIEW_CORNER=$(corner) \
-  RUN_SCRIPT=$(abspath flow/core/views.tcl) RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+TEST_VIEW_CORNERS = slow_1p08V_125C fast_1p32V_m40C
+CORE_TEST_SDC = $(dir $(CORE_SDC))shift.sdc $(dir $(CORE_SDC))capture.sdc
+CORE_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(CORE_ORFS) run VIEW_MODE=func VIEW_CORNER=$(corner) \
+  RUN_SCRIPT=$(abspath flow/core/views.tcl) RUN_LOG_NAME_STEM=7_views_$(corner) &&) \
+  $(foreach mode,shift capture,$(foreach corner,$(TEST_VIEW_CORNERS),$(CORE_ORFS) run VIEW_MODE=$(mode) \
+  VIEW_CORNER=$(corner) RUN_SCRIPT=$(abspath flow/core/views.tcl) RUN_LOG_NAME_STEM=7_views_$(mode)_$(corner) &&)) true
 
 views: gds
-	$(call content_stage,views,$(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef flow/core/views.tcl $(CORE_SDC),$(CORE_BUILD)/views/flambeau_core.lef,$(CORE_VIEWS))
+	$(call content_stage,views,$(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.spef flow/core/views.tcl $(CORE_SDC) $(CORE_TEST_SDC),$(CORE_BUILD)/views/flambeau_core.lef,$(CORE_VIEWS))
 
 image: place
 	$(call content_stage,image,$(CORE_BUILD)/3_place.odb flow/core/image.tcl,$(CORE_BUILD)/placed.png,$(call CORE_IMAGE,3_place.odb,placed.png))

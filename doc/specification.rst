@@ -854,3 +854,12 @@ Chip supply
 -----------
 
 The chip's core supply ring lies in the channel between the pads and the partition, 7 um inside the pads, with 20 um bars on TopMetal2 (north and south) and TopMetal1 (west and east) and VSS on the partition's side. Each core supply pad joins the ring by a strap of 28 um, on TopMetal2 from a VDD pad and on TopMetal1 from a VSS pad. The straps stay under 30 um, above which the kit's rules want slits in the top metals, and the whole core draws under 100 mA. The partition's TopMetal1 and TopMetal2 straps that end within 20 um of its edge are carried on to the ring. A TopVia2 array where a strap crosses a bar keeps 1.1 um clear of the net's other arrays, because the ring corners and the pad straps already hold arrays that a second one would overlap.
+
+Partition timing views
+----------------------
+
+The chip times the partition through Liberty views that the flow writes from the routed partition and its extracted parasitics, one corner and one mode in each session. With several corners loaded in one session the fast view took the slow corner's clock-to-output delays. Each view is written without the input driving cell of the partition's constraints, since the model writer counts it into every arc and the chip has its own pads.
+
+The functional views (slow, typical and fast) come from the functional constraints. In them the model writer relates pix_out_clk to its own generated clock, so the view's pix_out_clk pin is replaced by a combinational arc from pix_in_clk, measured at the view's load steps. The slow view takes the early arrival and the others the late one.
+
+In shift and capture the clock multiplexers give every register clk_test from core_clk, and pix_in_clk and ring_clk reach nothing. A functional view carries none of those paths, so the test modes have views of their own at the slow and fast corners, written from the partition's shift and capture constraints. Their arcs all relate to core_clk, and pix_out_clk keeps the model writer's arcs from core_clk, since the tester reads it like data. The chip's sign-off configuration names a corner for each test mode and kit corner (``shift_slow_1p08V_125C`` and so on), with the kit's Liberty and RC of that corner, and gives the partition its test view there. The chip's test modes are timed at those corners only.

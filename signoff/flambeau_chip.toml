@@ -24,6 +24,39 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# TEST-MODE CORNERS
+# The same kit corners again, for the test modes only. In shift and capture the
+# partition's clock multiplexers give every register clk_test from core_clk, so the
+# partition is timed there through views written from its own test-mode
+# constraints, which a corner names.
+[[corner]]
+name = "shift_slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "shift_fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[corner]]
+name = "capture_slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "capture_fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
@@ -39,12 +72,14 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The partition's timing views are written one corner a session.
+# The partition's timing views are written one corner and one mode a session: the
+# functional views at the three kit corners, the shift and capture views at the
+# test-mode corners above.
 [[macro]]
 name = "flambeau_core"
 lef = "$chip_build/flambeau_core.lef"
 gds = "$core_build/6_final.gds"
-lib = { slow_1p08V_125C = "$core_build/views/flambeau_core_slow_1p08V_125C.lib", typ_1p20V_25C = "$core_build/views/flambeau_core_typ_1p20V_25C.lib", fast_1p32V_m40C = "$core_build/views/flambeau_core_fast_1p32V_m40C.lib" }
+lib = { slow_1p08V_125C = "$core_build/views/flambeau_core_slow_1p08V_125C.lib", typ_1p20V_25C = "$core_build/views/flambeau_core_typ_1p20V_25C.lib", fast_1p32V_m40C = "$core_build/views/flambeau_core_fast_1p32V_m40C.lib", shift_slow_1p08V_125C = "$core_build/views/flambeau_core_shift_slow_1p08V_125C.lib", shift_fast_1p32V_m40C = "$core_build/views/flambeau_core_shift_fast_1p32V_m40C.lib", capture_slow_1p08V_125C = "$core_build/views/flambeau_core_capture_slow_1p08V_125C.lib", capture_fast_1p32V_m40C = "$core_build/views/flambeau_core_capture_fast_1p32V_m40C.lib" }
 
 # OUTPUT PADS
 # The output pads' Liberty caps their outside pin at 2.6 pF (30 mA) and 2.1 pF
@@ -83,14 +118,17 @@ reason = "the chip reset goes straight to the partition, whose reset synchronize
 [[mode]]
 name = "func"
 sdc = ["constraints/flambeau_chip/func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/flambeau_chip/shift.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_fast_1p32V_m40C"]
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/flambeau_chip/capture.sdc"]
+corners = ["capture_slow_1p08V_125C", "capture_fast_1p32V_m40C"]
 
 # BOARD LOADS AND TESTER BUDGETS
 # The specification's 10 pF applies to every output pin; the tester budgets
