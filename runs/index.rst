@@ -96,5 +96,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (partition); chip 0
      - 42,408
      - fifth-route.rst
+   * - test-mode views, fifth route's layout
+     - c99fbba
+     - views, signoff run on the chip
+     - +0.041 (partition), +0.347 (chip, shift and capture)
+     - 0.00
+     - +0.044 (func, fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (partition); chip 0
+     - 42,408
+     - test-mode-views.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

@@ -13,9 +13,9 @@ flambeau_chip,hold_slack_ns,0.413086
 flambeau_chip,max_delays_ns,24.89
 flambeau_chip,period_ns,9.434
 flambeau_chip,power_mw,66.7629
-flambeau_chip,setup_slack_ns,0.953577
+flambeau_chip,setup_slack_ns,0.346922
 flambeau_chip,synth_cells,40
-flambeau_chip,timed_endpoints,46
+flambeau_chip,timed_endpoints,110
 flambeau_chip,wire_length_um,25916.6
 flambeau_core,bench_active_end_ns,4.13213e+06
 flambeau_core,bench_active_start_ns,3.03888e+06
