@@ -1,4 +1,8 @@
+# THREADS
+# The placer, tree builder and router repeat exactly only at a fixed thread
+# count, so each stage has its own. The signed-off layout was built at these.
 NUM_CORES ?= 8
+ROUTE_CORES ?= 6
 
 .DEFAULT_GOAL := place
 
@@ -13,13 +17,16 @@ CORE_LOGS = $(CORE_BUILD)/orfs/logs/ihp-sg13g2/flambeau_core/base
 # Synthesis reads no timing, so it gets an empty SDC until the real one exists.
 CORE_SYNTH_SDC = $(if $(wildcard $(CORE_SDC)),$(CORE_SDC),$(CORE_BUILD)/empty.sdc)
 
-CORE_ORFS = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) CORE_SDC_FILE=$(abspath $(CORE_SDC)) \
+# Argument: thread count
+core_orfs_at = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) CORE_SDC_FILE=$(abspath $(CORE_SDC)) \
   $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(CORE_CONFIG)) \
   WORK_HOME=$(abspath $(CORE_BUILD))/orfs \
-  NUM_CORES=$(NUM_CORES) \
+  NUM_CORES=$(1) \
   VERILOG_FILES="$(abspath $(CORE_RTL))" \
   SDC_FILE=$(abspath $(CORE_SYNTH_SDC))
+CORE_ORFS = $(call core_orfs_at,$(NUM_CORES))
+ROUTE_ORFS = $(call core_orfs_at,$(ROUTE_CORES))
 
 # A stage runs when the sha256 of its input files differs from its stamp.
 # Arguments: stage name, input files, output file, command.
@@ -36,6 +43,7 @@ endef
 
 # Arguments: script in flow/core, log name
 core_stage = $(CORE_ORFS) run RUN_SCRIPT=$(abspath flow/core/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
+route_stage = $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/core/$(1).tcl) RUN_LOG_NAME_STEM=$(2)
 
 CORE_SYNTH = $(CORE_ORFS) clean_synth synth && cp $(CORE_RESULTS)/1_synth.odb $(CORE_BUILD)/1_synth.odb
 CORE_IMAGE = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) QT_QPA_PLATFORM=offscreen \
@@ -68,15 +76,15 @@ resize: stitch
 	$(call content_stage,resize,$(CORE_BUILD)/3_2_stitch.odb flow/core/open.tcl flow/core/resize.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/3_3_resize.odb,$(call core_stage,resize,3_3_resize))
 
 cts: resize
-	$(call content_stage,tree,$(CORE_BUILD)/3_3_resize.odb flow/core/open.tcl flow/core/cts.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_1_tree.odb,$(call core_stage,cts,4_1_tree))
-	$(call content_stage,cts,$(CORE_BUILD)/4_1_tree.odb flow/core/open.tcl flow/core/cts_sram.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_cts.odb,$(call core_stage,cts_sram,4_2_cts))
+	$(call content_stage,tree,$(CORE_BUILD)/3_3_resize.odb flow/core/open.tcl flow/core/cts.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_1_tree.odb,$(call route_stage,cts,4_1_tree))
+	$(call content_stage,cts,$(CORE_BUILD)/4_1_tree.odb flow/core/open.tcl flow/core/cts_sram.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/4_cts.odb,$(call route_stage,cts_sram,4_2_cts))
 
 # Hold in each mode and at each corner alone
 HOLD_STEPS = func:fast func:slow capture:fast capture:slow shift:fast shift:slow
 CORE_HOLD = ( previous=4_cts.odb; \
   for step in $(HOLD_STEPS); do \
     mode=$$(echo $$step | cut -d: -f1); corner=$$(echo $$step | cut -d: -f2); \
-    $(CORE_ORFS) run HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_INPUT=$$previous HOLD_OUTPUT=4_3_hold_$${mode}_$$corner.odb \
+    $(ROUTE_ORFS) run HOLD_MODE=$$mode HOLD_CORNER=$$corner HOLD_INPUT=$$previous HOLD_OUTPUT=4_3_hold_$${mode}_$$corner.odb \
       RUN_SCRIPT=$(abspath flow/core/hold.tcl) RUN_LOG_NAME_STEM=4_3_hold_$${mode}_$$corner || exit 1; \
     previous=4_3_hold_$${mode}_$$corner.odb; \
   done; cp $(CORE_BUILD)/$$previous $(CORE_BUILD)/4_5_hold.odb )
@@ -85,16 +93,16 @@ hold: cts
 	$(call content_stage,hold,$(CORE_BUILD)/4_cts.odb flow/core/hold.tcl $(wildcard constraints/flambeau_core/*.sdc) $(CORE_CONFIG),$(CORE_BUILD)/4_5_hold.odb,$(CORE_HOLD))
 
 global_route: hold
-	$(call content_stage,global_route,$(CORE_BUILD)/4_5_hold.odb flow/core/open.tcl flow/core/global_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_1_grt.odb,$(call core_stage,global_route,5_1_grt))
+	$(call content_stage,global_route,$(CORE_BUILD)/4_5_hold.odb flow/core/open.tcl flow/core/global_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_1_grt.odb,$(call route_stage,global_route,5_1_grt))
 
 route: global_route
-	$(call content_stage,route,$(CORE_BUILD)/5_1_grt.odb flow/core/open.tcl flow/core/detail_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_2_route.odb,$(call core_stage,detail_route,5_2_route))
+	$(call content_stage,route,$(CORE_BUILD)/5_1_grt.odb flow/core/open.tcl flow/core/detail_route.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_2_route.odb,$(call route_stage,detail_route,5_2_route))
 
 # Slew, capacitance and hold repaired on extracted parasitics of the routed
 # database, and the touched nets routed again
-CORE_ECO_ROUND = $(CORE_ORFS) run ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+CORE_ECO_ROUND = $(ROUTE_ORFS) run ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
   RUN_SCRIPT=$(abspath flow/core/eco_extract.tcl) RUN_LOG_NAME_STEM=5_3_extract_$(1) && \
-  $(CORE_ORFS) run ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+  $(ROUTE_ORFS) run ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
   RUN_SCRIPT=$(abspath flow/core/eco.tcl) RUN_LOG_NAME_STEM=5_3_eco_$(1)
 CORE_ECO = $(call CORE_ECO_ROUND,func,5_2_route.odb,5_3_eco_func.odb) && \
   $(call CORE_ECO_ROUND,capture,5_3_eco_func.odb,5_3_eco.odb)
@@ -103,16 +111,16 @@ eco: route
 	$(call content_stage,eco,$(CORE_BUILD)/5_2_route.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/eco.tcl $(wildcard constraints/flambeau_core/*.sdc) $(CORE_CONFIG),$(CORE_BUILD)/5_3_eco.odb,$(CORE_ECO))
 
 # Drivers sized up on the extracted routing where the ECO's repeaters are too weak
-CORE_DRIVE = $(CORE_ORFS) run ECO_INPUT=5_3_eco.odb \
+CORE_DRIVE = $(ROUTE_ORFS) run ECO_INPUT=5_3_eco.odb \
   RUN_SCRIPT=$(abspath flow/core/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract && \
-  $(CORE_ORFS) run ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_drive.odb \
+  $(ROUTE_ORFS) run ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_drive.odb \
   RUN_SCRIPT=$(abspath flow/core/drive.tcl) RUN_LOG_NAME_STEM=5_4_drive
 
 drive: eco
 	$(call content_stage,drive,$(CORE_BUILD)/5_3_eco.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/drive.tcl constraints/flambeau_core/func.sdc $(CORE_CONFIG),$(CORE_BUILD)/5_4_drive.odb,$(CORE_DRIVE))
 
 final: drive
-	$(call content_stage,final,$(CORE_BUILD)/5_4_drive.odb flow/core/open.tcl flow/core/final.tcl flow/core/fill.json $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call core_stage,final,6_final))
+	$(call content_stage,final,$(CORE_BUILD)/5_4_drive.odb flow/core/open.tcl flow/core/final.tcl flow/core/fill.json $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call route_stage,final,6_final))
 
 # GDS
 # The layer properties file finds its LEF files relative to the DEF's folder,

@@ -30,7 +30,11 @@ set_max_transition 1.0 [current_design]
 
 # An input pad and its route drive like a two-strength buffer. An output drives its
 # pad's input pin and up to 600 um of route, and the shortest route sets the hold case.
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# The partition's timing views are written without it, because the view would
+# count the driving cell into every arc and the chip adds its own pads.
+if { ![info exists ::timing_view] } {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load -max 0.15 [all_outputs]
 set_load -min 0.03 [all_outputs]
 
