@@ -49,7 +49,7 @@ CORE_SYNTH = $(CORE_ORFS) clean_synth synth && cp $(CORE_RESULTS)/1_synth.odb $(
 CORE_IMAGE = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) QT_QPA_PLATFORM=offscreen \
   IMAGE_DATABASE=$(1) IMAGE_FILE=$(2) openroad -gui -no_init -threads $(NUM_CORES) flow/core/image.tcl
 
-.PHONY: synth scan floorplan place stitch resize cts global_route route eco drive final gds views hold image routed-image ci-place
+.PHONY: synth scan floorplan place stitch resize cts global_route route eco drive antenna final gds views hold image routed-image ci-place
 
 synth:
 	@mkdir -p $(CORE_BUILD)
@@ -119,8 +119,16 @@ CORE_DRIVE = $(ROUTE_ORFS) run ECO_INPUT=5_3_eco.odb \
 drive: eco
 	$(call content_stage,drive,$(CORE_BUILD)/5_3_eco.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/drive.tcl constraints/flambeau_core/func.sdc $(CORE_CONFIG),$(CORE_BUILD)/5_4_drive.odb,$(CORE_DRIVE))
 
-final: drive
-	$(call content_stage,final,$(CORE_BUILD)/5_4_drive.odb flow/core/open.tcl flow/core/final.tcl flow/core/fill.json $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call route_stage,final,6_final))
+# Diodes beside the SRAM inputs whose routed metal and the macro's own ratio
+# together pass the kit's antenna limit
+CORE_MACRO_ANTENNA = $(ROUTE_ORFS) run ECO_INPUT=5_4_drive.odb ECO_OUTPUT=5_5_antenna.odb \
+  RUN_SCRIPT=$(abspath flow/core/macro_antenna.tcl) RUN_LOG_NAME_STEM=5_5_antenna
+
+antenna: drive
+	$(call content_stage,antenna,$(CORE_BUILD)/5_4_drive.odb flow/core/open.tcl flow/core/macro_antenna.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_5_antenna.odb,$(CORE_MACRO_ANTENNA))
+
+final: antenna
+	$(call content_stage,final,$(CORE_BUILD)/5_5_antenna.odb flow/core/open.tcl flow/core/final.tcl flow/core/fill.json $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call route_stage,final,6_final))
 
 # GDS
 # The layer properties file finds its LEF files relative to the DEF's folder,

@@ -1,4 +1,4 @@
-set stage_input 5_4_drive.odb
+set stage_input 5_5_antenna.odb
 set ::clock_tree_built 1
 source $::env(CORE_ROOT)/flow/core/open.tcl
 set block [ord::get_db_block]
