@@ -235,4 +235,4 @@ signoff-chip: views
 
 signoff-scripts: signoff-core signoff-chip
 	$(MAKE) --no-print-directory -k scan-shift check-reset check-utilization check-electromigration \
-	  check-pad-list check-clock-skew check-flat-timing
+	  check-pad-list check-clock-skew check-flat-timing check-antenna

@@ -59,3 +59,27 @@ check-flat-timing:
 	FLAT_CHIP_NETLIST=$(FLAT_CHIP_NETLIST) FLAT_CORE_NETLIST=$(FLAT_CORE_NETLIST) \
 	  FLAT_CHIP_PARASITICS=$(FLAT_CHIP_PARASITICS) FLAT_CORE_PARASITICS=$(FLAT_CORE_PARASITICS) \
 	  sta -no_init -no_splash -threads $(TIMING_THREADS) -exit scripts/flat_timing.tcl
+
+# STRICT ANTENNA CHECK
+# The kit's antenna deck lets a diode protect a gate even where only a higher
+# metal joins them. This copy of the deck, made from the kit's at run time,
+# counts a diode only on the layers that join it, so that a lower metal left
+# hanging on a gate during manufacture is seen.
+ANTENNA_GDS ?= build/flambeau_chip/6_final.gds
+ANTENNA_TOP ?= flambeau_chip
+ANTENNA_BUILD ?= build/antenna
+KIT_RULE_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: check-antenna
+
+check-antenna:
+	mkdir -p $(ANTENNA_BUILD)
+	rm -f $(ANTENNA_BUILD)/markers.lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_RULE_DECKS)'|" $(KIT_RULE_DECKS)/antenna.drc > $(ANTENNA_BUILD)/strict.drc
+	@[ $$(grep -c "put('has_diode', 0)\|\"d\" => diode, var\|area(d) > 0.16 ? 0 : area\|^script_dir = " $(ANTENNA_BUILD)/strict.drc) -eq 4 ] || \
+	  { echo "check-antenna: FAIL, the kit's antenna deck no longer takes the changes"; exit 1; }
+	klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(ANTENNA_BUILD))/markers.lyrdb -rd threads=1 > $(ANTENNA_BUILD)/antenna.log 2>&1 || \
+	  { tail -20 $(ANTENNA_BUILD)/antenna.log; echo "check-antenna: FAIL, the deck stopped"; exit 1; }
+	tclsh scripts/antenna_markers.tcl $(ANTENNA_BUILD)/markers.lyrdb
