@@ -850,6 +850,13 @@ Setup repair after global routing keeps every buffer, since removing them took o
 
 The resizer has no wire parasitics for the nets that it makes in the ECO stage, so its repeaters on long routes came out as the smallest buffer. A drive round follows on the extracted routing. Each driver of a net whose slow-corner slew exceeds 75% of its limit is sized up one step at a time, and so is the driver of a flip-flop clock pin above 0.19 ns at the slow corner, which is about 0.12 ns at the typical corner where the clock slew limit of 0.15 ns applies. Other clock nets are left as built, so that the SRAM branch keeps its lead. The round sized 47 buffers from sg13g2_buf_1 to sg13g2_buf_2 and two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16, and left worst setup and hold where they were.
 
+Antennas
+--------
+
+The kit's limit is a cumulative metal-to-gate ratio of 200 on a gate that no diffusion protects. Diodes are placed after global routing at 80% of the limit and after each detailed routing at 90%. The router's check reads an SRAM pin's gate area but not the ratio that the macro's own wiring already brings (``ANTENNAMAXAREACAR``, up to 82 in these SRAMs). A stage after the drive round therefore adds that ratio to the router's figure for every SRAM input, and puts a diode in the first row in front of each pin above 180.
+
+The kit's antenna deck lets any diffusion on a net protect its gates, even where only a higher metal joins them. We also run the deck with a diode counted only on the layers that join it, so that a lower metal left hanging on a gate during manufacture is seen. The chip's GDS must give no marker there.
+
 Chip supply
 -----------
 

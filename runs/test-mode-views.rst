@@ -11,7 +11,7 @@ The fifth route's chip run failed only on its test modes, in five ``tool:`` rows
 What changed
 ------------
 
-* ``flow/core/views.tcl`` writes one view per mode and corner. The test modes' views (slow and fast) come from the partition's shift and capture constraints, with the input driving cell left out as in the functional views. Their arcs all relate to core_clk. pix_out_clk keeps the model writer's arcs from core_clk, since the tester reads it like data, and the functional views keep their combinational arc from pix_in_clk.
+* ``flow/core/views.tcl`` writes one view per mode and corner. The test modes' views (slow and fast) come from the partition's shift and capture constraints. Their arcs all relate to core_clk. pix_out_clk keeps the model writer's arcs from core_clk, since the tester reads it like data, and the functional views keep their combinational arc from pix_in_clk. Those constraints still gave the views the input driving cell, since the edit that left it out was reverted with the rest (below), so the figures of this run count a two-strength buffer into the core_clk arcs. The sixth route (sixth-route.rst) corrects that.
 * The chip's configuration adds four corners, ``shift_slow_1p08V_125C``, ``shift_fast_1p32V_m40C``, ``capture_slow_1p08V_125C`` and ``capture_fast_1p32V_m40C``. Each has the role, RC, standard-cell Liberty and I/O Liberty of the kit corner it repeats, and names the partition's test view for its mode. The test modes are timed at those corners only, and mode func at the three kit corners.
 * The five ``tool:`` rows left ``signoff/pending``, which is now empty.
 
