@@ -106,5 +106,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (partition); chip 0
      - 42,408
      - test-mode-views.rst
+   * - sixth route, fresh clone, SRAM pin antennas
+     - a0f6f6b, c07044c
+     - GDS, signoff run on both levels
+     - +0.041 (partition), +0.939 (chip, shift and capture)
+     - 0.00
+     - +0.044 (func, fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (partition); chip 0; strict antenna deck 0
+     - 42,414
+     - sixth-route.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

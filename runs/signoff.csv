@@ -12,9 +12,8 @@ flambeau_chip,exceptions,18
 flambeau_chip,hold_slack_ns,0.413086
 flambeau_chip,max_delays_ns,24.89
 flambeau_chip,period_ns,9.434
-flambeau_chip,power_mw,66.7629
-flambeau_chip,setup_slack_ns,0.346922
-flambeau_chip,synth_cells,40
+flambeau_chip,power_mw,66.7637
+flambeau_chip,setup_slack_ns,0.938687
 flambeau_chip,timed_endpoints,110
 flambeau_chip,wire_length_um,25916.6
 flambeau_core,bench_active_end_ns,4.13213e+06
@@ -22,7 +21,7 @@ flambeau_core,bench_active_start_ns,3.03888e+06
 flambeau_core,bench_core_clocks_per_pixel,2
 flambeau_core,bench_latency_pix_clocks,1686
 flambeau_core,bench_latency_spread_pix_clocks,0
-flambeau_core,cell_area_um2,803634
+flambeau_core,cell_area_um2,803667
 flambeau_core,core_area_um2,3.74562e+06
 flambeau_core,die_area_um2,3.98338e+06
 flambeau_core,excepted_endpoints,25392
@@ -30,8 +29,8 @@ flambeau_core,exceptions,30
 flambeau_core,hold_slack_ns,0.043951
 flambeau_core,max_delays_ns,29.636
 flambeau_core,period_ns,9.434
-flambeau_core,power_mw,43.3741
-flambeau_core,setup_slack_ns,0.041326
+flambeau_core,power_mw,43.3748
+flambeau_core,setup_slack_ns,0.040664
 flambeau_core,synth_cells,37882
 flambeau_core,timed_endpoints,56020
-flambeau_core,wire_length_um,2.17432e+06
+flambeau_core,wire_length_um,2.17437e+06

@@ -4,23 +4,23 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 ![Routed flambeau_core](runs/routed.png)
 
-Both levels of the fifth route are signed off: the partition `flambeau_core` and the chip `flambeau_chip` around it each give SIGNOFF PASS, and `signoff/pending` is empty. Both levels are built by `make` from the checkout to GDS. `signoff` times mode func at the slow, typical and fast corners, and the test modes shift and capture at the slow and fast corners, where the chip times the partition through views written from its own test-mode constraints (`runs/test-mode-views.rst`). The project's own scripts pass on the same layout. The production-revision ECO is still to come.
+Both levels of the sixth route are signed off: the partition `flambeau_core` and the chip `flambeau_chip` around it each give SIGNOFF PASS, and `signoff/pending` is empty. Both levels are built by `make` from the checkout to GDS, and a fresh clone rebuilt the signed-off layout exactly. `signoff` times mode func at the slow, typical and fast corners, and the test modes shift and capture at the slow and fast corners, where the chip times the partition through views written from its own test-mode constraints (`runs/test-mode-views.rst`). The project's own scripts pass on the same layout. The production-revision ECO is still to come.
 
 ## Targets and measured results
 
-Layout figures come from the fifth routed build of the partition, made by the flow of commit `452bfe2` (run "fifth route" in `runs/index.rst`), from `signoff run` on it, from the project's own scripts on that build, and from `signoff run` on the chip around it with the partition's views of commit `c99fbba` (run "test-mode views").
+Layout figures come from the sixth routed build, made by `make views` and `make chip-gds` in a fresh clone of commit `c07044c` (run "sixth route" in `runs/index.rst`), from `signoff run` on both levels of it, and from the project's own scripts on it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock, setup | 106 MHz (9.434 ns) at slow, 1.08 V, 125 C, 5% OCV | met in every mode and corner, worst +0.041 ns | `signoff` slack, flambeau_core |
 | Hold | closed at every corner | met in every mode and corner, worst +0.044 ns | `signoff` slack, flambeau_core |
 | Pixel outputs | 8.0 ns setup, -1.5 ns hold against pix_out_clk into 10 pF | met at every corner, worst setup +2.034 ns, hold +1.065 ns | `signoff` slack, flambeau_chip, func |
-| Chip test modes | 40 ns test clock, tester budgets of 1.0 to 10.0 ns in and 0.0 to 10.0 ns out | met at slow and fast, worst output setup +0.347 ns (pix_out_clk, slow), hold +1.016 ns (pix_in_data[10], fast) | `signoff` slack, flambeau_chip, shift and capture |
+| Chip test modes | 40 ns test clock, tester budgets of 1.0 to 10.0 ns in and 0.0 to 10.0 ns out | met at slow and fast, worst output setup +0.939 ns (pix_out_clk, slow), hold +1.221 ns (pix_in_data[10], fast) | `signoff` slack, flambeau_chip, shift and capture |
 | Flat timing of both levels | every mode and corner | met, worst setup +0.081 ns (func slow), hold +0.065 ns (shift fast) | `make check-flat-timing` |
 | Latency, input pixel to output pixel | at most 1,690 pixel clocks, identical every frame | 1,686, spread 0 | bench `workload`, 3 frames |
 | Core clocks per pixel | at most 2.0 | 2.000 | bench `throughput` |
 | Cells | about 31,000 | 30,489 logic cells synthesized, 37,882 with buffers and ties | `signoff` size |
-| Starting utilization | 53% | 51.99% at the floorplan, 56.8% final | `make check-utilization` |
+| Starting utilization | 53% | 51.99% at the floorplan, 56.79% final | `make check-utilization` |
 | Global route overflow | none | 0 | flow, global route |
 | Static IR drop | 2% of 1.2 V in the partition, 1% at the top | 0.14% in the partition; the chip's own run passes ir | `signoff` ir |
 | Electromigration | DC limits of the technology LEF | passes, worst 0.349 of the limit (VDD Metal1) | `make check-electromigration` |
@@ -30,6 +30,7 @@ Layout figures come from the fifth routed build of the partition, made by the fl
 | Four-state reset | no control output unknown after reset | all known in 60,000 samples | `make check-reset` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | `signoff` coverage |
+| Antennas | the kit's ratios, with a diode counted only on the layers that join it | no marker on the chip's GDS | `make check-antenna` |
 | DRC, LVS | no marker | partition: DRC 0 and LVS pass; chip: DRC 0 with the kit's extra rules (993 markers where a bond pad meets its I/O cell lie inside the kit's cells and are not counted), LVS pass | `signoff` drc, lvs |
 
 ## Closed and open
@@ -37,11 +38,12 @@ Layout figures come from the fifth routed build of the partition, made by the fl
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`) and the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`).
 - Bit-exact reference model and the chip-level testbench. All 11 runs pass at RTL and on both gate netlists. The three surviving mutants are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
-- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round ECO and a drive round on the routed database, fill, GDS and the hand-off views (LEF, Liberty for each corner and mode, netlist, SPEF, SDC), and the chip flow from the pad ring to GDS with seal ring and fill.
-- Sign-off of the partition: SIGNOFF PASS on the fifth route, every check in every mode and corner.
-- Sign-off of the chip: SIGNOFF PASS on the fifth route's layout, every check in every mode and corner, the test modes timed through the partition's test-mode views. The chip's LVS takes the partition as clean from its PASS, and the levels check passes.
+- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round ECO, a drive round and an antenna round at the SRAM pins on the routed database, fill, GDS and the hand-off views (LEF, Liberty for each corner and mode, netlist, SPEF, SDC), and the chip flow from the pad ring to GDS with seal ring and fill.
+- A fresh clone's `make` rebuilds the signed-off layout exactly, since each stage runs at a fixed thread count (`runs/sixth-route.rst`).
+- Sign-off of the partition: SIGNOFF PASS on the sixth route, every check in every mode and corner.
+- Sign-off of the chip: SIGNOFF PASS on the sixth route's layout, every check in every mode and corner, the test modes timed through the partition's test-mode views. The chip's LVS takes the partition as clean from its PASS, and the levels check passes.
 - Timing of both levels flat in every mode and corner.
-- The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, and the floorplan and spare-cell check in CI.
+- The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, the antenna deck with a diode counted only on the layers that join it, and the floorplan and spare-cell check in CI.
 
 Open (`signoff/pending` is empty):
 - The production-revision ECO.
@@ -49,7 +51,7 @@ Open (`signoff/pending` is empty):
 Weaknesses seen but not failing:
 - The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision, func slow setup reads -0.156 ns at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D` and fast hold +0.036 ns (`runs/fifth-route.rst`).
 - The worst slew is 96% of the limit, at an RG1 data input, and the worst hold in the partition is +0.044 ns at a pixel input.
-- In the test modes the falling edge of pix_out_clk, which the tester reads like data, meets its strobe by only 0.347 ns of the 40 ns test period at the slow corner, since the pad takes 4.1 ns into the board's 10 pF (`runs/test-mode-views.rst`).
+- In the test modes the falling edge of pix_out_clk, which the tester reads like data, meets its strobe by only 0.939 ns through the partition's views, and 0.687 ns in flat timing, of the 40 ns test period at the slow corner, since the pad takes 4.1 ns into the board's 10 pF (`runs/test-mode-views.rst`, `runs/sixth-route.rst`).
 
 ## RTL freeze
 
@@ -71,6 +73,6 @@ The project needs the installed tools: `signoff` (the project's sign-off), OpenR
 | `make views` | the partition from synthesis to `6_final.gds` and the hand-off views in `build/flambeau_core/views/` |
 | `make chip-gds` | the chip around the routed partition, to `build/flambeau_chip/6_final.gds` |
 | `make -k signoff` | both levels from the checkout to GDS, `signoff run` on each, and the project's own scripts |
-| `make scan-shift`, `check-reset`, `check-utilization`, `check-electromigration`, `check-clock-skew`, `check-flat-timing`, `check-pad-list` | the own scripts one by one |
+| `make scan-shift`, `check-reset`, `check-utilization`, `check-electromigration`, `check-clock-skew`, `check-flat-timing`, `check-pad-list`, `check-antenna` | the own scripts one by one |
 
-Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. A full build of the partition takes about three hours on 6 to 8 threads, and a sign-off run of it about 40 minutes. The chip builds in about 10 minutes, and its sign-off run took 52 to 87 minutes on one core. Run the two levels' sign-off one after the other, since the chip's DRC alone takes up to 40 GB.
+Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. The placer, tree builder and router repeat exactly only at a fixed thread count, so the partition's stages run at `NUM_CORES` (8) up to the resize and at `ROUTE_CORES` (6) from the clock trees on, the counts at which the signed-off layout was built. A full build of the partition took 2 hours in a fresh clone, and a sign-off run of it about 45 minutes. The chip builds in about 10 minutes, and its sign-off run took 52 to 87 minutes on one core. Run the two levels' sign-off one after the other, since the chip's DRC alone takes up to 40 GB.
