@@ -14,6 +14,7 @@ flambeau_chip,max_delays_ns,24.89
 flambeau_chip,period_ns,9.434
 flambeau_chip,power_mw,66.7637
 flambeau_chip,setup_slack_ns,0.938687
+flambeau_chip,synth_cells,40
 flambeau_chip,timed_endpoints,110
 flambeau_chip,wire_length_um,25916.6
 flambeau_core,bench_active_end_ns,4.13213e+06

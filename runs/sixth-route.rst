@@ -1,7 +1,7 @@
 Sixth route: SRAM pin antennas, a clean rebuild and test views without the driving cell
 ======================================================================================
 
-This build ran ``make views`` and ``make chip-gds`` in a fresh clone with an empty build folder, first at commit ``a0f6f6b`` and then, after the new antenna stage, at commit ``c07044c``. ``signoff`` and the project's own scripts ran on both levels of the result. It is the source of the README's figures. Both levels give SIGNOFF PASS.
+This build ran ``make views``, ``make chip-synth`` and ``make chip-gds`` in a fresh clone with an empty build folder, first at commit ``a0f6f6b`` and then, after the new antenna stage, at commit ``c07044c``. ``signoff`` and the project's own scripts ran on both levels of the result. It is the source of the README's figures. Both levels give SIGNOFF PASS.
 
 Thread counts and a clean rebuild
 ---------------------------------
@@ -112,6 +112,20 @@ The partition gives SIGNOFF PASS (``-j 6 --record``, 43 minutes)::
    * - strict antenna deck on the chip
      - 30 markers, worst 240.6
      - no marker
+
+A first chip run on the sixth route ended ``SIGNOFF FAIL`` on size, equiv and gatesim, since the clone had not run ``make chip-synth``::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/flambeau_chip/1_synth.v
+
+``make signoff`` runs ``chip-synth`` ahead of the chip's sign-off. With the netlist made, the chip ran again in full on one core (``-j 1 --record``, 64 minutes, the DRC decks' extra rules included) and gives SIGNOFF PASS::
+
+    PASS  slack        28 of 28 items passed, 522 s
+    PASS  lvs          23 of 23 items passed, 2347 s
+    PASS  drc          3 of 3 items passed, 2391 s
+    SIGNOFF PASS flambeau_chip: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Mode func reads as in the fifth route (pixel outputs setup +2.034 ns and hold +1.065 ns, pixel inputs setup +0.954 ns and hold +0.413 ns), and the test modes as in the table above. Power is 66.8 mW, the partition's 43.4 mW included. The run renewed the chip's rows of runs/signoff.csv.
 
 The project's own scripts pass on the sixth route: the scan shift through 12 chains in 1,137 cycles, the four-state reset simulation (every control output known in 60,000 samples), utilization (51.99% at the floorplan, 56.79% final), electromigration (worst 0.349 of the limit, VDD Metal1), the pad list, skew at the port registers (worst 0.343 ns from the mean, ring inputs, shift slow) and flat timing::
 

@@ -8,7 +8,7 @@ Both levels of the sixth route are signed off: the partition `flambeau_core` and
 
 ## Targets and measured results
 
-Layout figures come from the sixth routed build, made by `make views` and `make chip-gds` in a fresh clone of commit `c07044c` (run "sixth route" in `runs/index.rst`), from `signoff run` on both levels of it, and from the project's own scripts on it.
+Layout figures come from the sixth routed build, made by `make views`, `make chip-synth` and `make chip-gds` in a fresh clone of commit `c07044c` (run "sixth route" in `runs/index.rst`), from `signoff run` on both levels of it, and from the project's own scripts on it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
