@@ -197,6 +197,8 @@ if { [file exists $spef] } {
 # Latency is the late arrival, with the 5% derate, of the edge that the
 # register's setup check uses, less the time of the clock edge that causes it.
 # Registers on an inverted branch belong to the other clock edge.
+# A latch's setup check sits on its closing edge, while all_registers files it
+# under the clock edge that opens it, so a latch takes its opening transition.
 set check_transitions {}
 proc check_transition { pin } {
   global check_transitions
@@ -204,10 +206,20 @@ proc check_transition { pin } {
   set key "[get_full_name $lib_cell]/[get_property $pin lib_pin_name]"
   if { ![dict exists $check_transitions $key] } {
     set transition {}
+    set opening {}
     foreach arc_set [$lib_cell timing_arc_sets] {
-      if { [$arc_set role] == "setup" && [[$arc_set from] name] == [get_property $pin lib_pin_name] } {
-        set transition [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      set from_pin [[$arc_set from] name]
+      if { $from_pin != [get_property $pin lib_pin_name] } {
+        continue
       }
+      if { [$arc_set role] == "setup" } {
+        set transition [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      } elseif { [$arc_set role] == "Latch En to Q" } {
+        set opening [[lindex [$arc_set timing_arcs] 0] from_edge_name]
+      }
+    }
+    if { $opening != "" && $transition != "" } {
+      set transition $opening
     }
     dict set check_transitions $key $transition
   }
@@ -284,6 +296,49 @@ foreach clock [all_clocks] {
     append figure [format "; %d macros, min %.3f mean %.3f max %.3f ns" $count $minimum $mean $maximum]
   }
   puts "INSERTION $prefix [get_name $clock]: $figure"
+}
+
+# SRAM CLOCK LEAD
+# The macros' clock arrival against the registers that launch their inputs
+# and capture their outputs.
+set neighbour_latencies {}
+set macro_latencies {}
+foreach cell [get_cells -quiet *] {
+  if { [get_property $cell ref_name] ni $macro_masters } {
+    continue
+  }
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $cell] {
+    set name [get_full_name $pin]
+    if { [dict exists $latencies $name] } {
+      lappend macro_latencies [dict get $latencies $name]
+    } elseif { [get_property $pin direction] == "input" } {
+      lappend inputs $pin
+    } elseif { [get_property $pin direction] == "output" } {
+      lappend outputs $pin
+    }
+  }
+  set neighbours {}
+  foreach path_end [find_timing_paths -to $inputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    dict set neighbours [get_full_name [[[[$path_end path] start_path] pin] instance]] 1
+  }
+  foreach path_end [find_timing_paths -through $outputs -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1] {
+    dict set neighbours [get_full_name [[$path_end pin] instance]] 1
+  }
+  foreach inst [dict keys $neighbours] {
+    if { [dict exists $clock_pin_of $inst] } {
+      dict set neighbour_latencies $inst [dict get $latencies [dict get $clock_pin_of $inst]]
+    }
+  }
+}
+if { [llength $macro_latencies] > 0 && [dict size $neighbour_latencies] > 0 } {
+  lassign [statistics $macro_latencies] - - macro_mean
+  lassign [statistics [dict values $neighbour_latencies]] count - neighbour_mean
+  puts [format "LEAD %s: SRAM clock pins %.3f ns ahead of the mean of %d registers on their paths" \
+    $prefix [expr { $neighbour_mean - $macro_mean }] $count]
 }
 
 # PORT REGISTERS
