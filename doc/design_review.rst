@@ -16,7 +16,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Data launched on the forwarded edge changes at the pins about 0.45 ns before pix_out_clk at the fast corner, where the -1.5 ns hold figure needs 1.55 ns after it. Slack is about -2 ns on all 14 outputs.
      - serious
      - Same-edge launch with a fixed delay line after the output registers, about 2.5 ns fast and 5.5 ns slow. One pad type for clock and data, registers and clock buffer at the east pins.
-     - ``signoff`` on flambeau_chip in func at every corner through the partition's views, runs "fourth route" and "fifth route": all 14 outputs meet setup and hold
+     - ``signoff`` on flambeau_chip in func at every corner through the partition's views, runs "fourth route" to "sixth route": all 14 outputs meet setup and hold. The sixth route's record gives the change window at each corner, 2.61 to 4.08 ns after the edge at fast and 7.05 to 9.56 ns at slow
    * - DR-2
      - With an empty input FIFO for one cycle, a pixel starts on an odd cycle and its HIST read meets the previous pixel's write. About 180 counts a line are lost.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With 40 um channels between SRAMs, global routing of ten SRAMs failed in the kit's trials, and every north-south signal crosses a bank.
      - serious
      - 80 um gaps and 60 um west and east margins. A larger partition grows the core.
-     - global route of both routed builds: 0 overflow, Metal2 at 33% and Metal3 at 28% of their resources; macro gaps held by the floorplan check in CI
+     - global route of every routed build: 0 overflow, Metal2 at 33% and Metal3 at 28% of their resources; macro gaps held by the floorplan check in CI
    * - DR-9
      - After a reset at row 500 no curve build runs and the next frame adds to the old counts, so a flat tile wraps.
      - minor
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Short test frames are active 12.9% of the time, so power and IR drop would be judged at a sixth of the real SRAM activity.
      - minor
      - Power is taken over the active lines of the workload run.
-     - sign-off power and ir over the workload's active lines (``[power]`` from_ns and to_ns, 3.04 to 4.13 ms of the run), runs "fourth route" and "fifth route"
+     - sign-off power and ir over the workload's active lines (``[power]`` from_ns and to_ns, 3.04 to 4.13 ms of the run), runs "fourth route" to "sixth route"
    * - DR-12
      - An interrupt clear waits for a frame start.
      - minor

@@ -840,7 +840,7 @@ Clocking
 
 clk_core reaches the SRAM clock pins on its own branch, about 0.8 ns ahead of the registers around them. This gives the reads margin against the 7.27 ns clock to data, and covers the SRAM inputs' hold of up to 1.06 ns at the slow corner. clk_pix is built from the west pins to the capture registers and to the east output registers and forwarded clock. The output registers, their delay lines and the clock buffer of pix_out_clk sit at the east pins.
 
-The trees are built in two steps. The register trees of clk_core, clk_pix and clk_ring come first, with the SRAM clock pins and the core_clk inputs of the two clock multiplexers taken off. The SRAM branch and the test clock branch are then built from buffers on the core_clk port's net. Buffers in series ahead of the SRAM branch bring its lead over the mean clk_core register arrival to within 0.1 ns of 0.8 ns. The test clock branch keeps the pixel and ring trees from starting a whole register tree late in the test modes, which would spread the port registers' clocks far beyond 3% of the 40 ns test period. A gated clock with at most four registers gets a buffer beside them when its clock gate is more than 60 um away, since the tree builder leaves such nets unbuffered.
+The trees are built in two steps. The register trees of clk_core, clk_pix and clk_ring come first, with the SRAM clock pins and the core_clk inputs of the two clock multiplexers taken off. The SRAM branch and the test clock branch are then built from buffers on the core_clk port's net. Buffers in series ahead of the SRAM branch bring its lead over the mean clk_core register arrival to within 0.1 ns of 0.8 ns. That lead is measured with parasitics estimated from placement. In the routed layout of run "sixth route" the lead over the registers on the macros' paths is 1.30 ns at the slow corner and 0.57 ns at the fast one. The test clock branch keeps the pixel and ring trees from starting a whole register tree late in the test modes, which would spread the port registers' clocks far beyond 3% of the 40 ns test period. A gated clock with at most four registers gets a buffer beside them when its clock gate is more than 60 um away, since the tree builder leaves such nets unbuffered.
 
 The tree builder hangs a few registers on buffers of a higher level, beside leaf buffers. A register more than 200 um from such a driver gets a buffer of its own beside it, since one of them had 206 ps of clock slew at the typical corner where 150 ps is the limit.
 

@@ -136,3 +136,59 @@ The project's own scripts pass on the sixth route: the scan shift through 12 cha
     0 checks failed in 6 sessions
 
 Flat timing reads the test modes' pix_out_clk at +0.687 ns, where the chip's run through the views reads +0.939 ns. The model writer's arcs from core_clk are scalar, so the view cannot carry the 0.72 ns transition that the core clock pad gives the partition's core_clk pin. Flat timing, with both netlists and their parasitics, is the closer figure.
+
+Clock insertion and the output window
+-------------------------------------
+
+The clock skew script printed a least clk_test insertion of -17.2 ns in the test modes. The 25 lockup latches were filed under the falling edge that opens them, while the script took the rising edge of their setup check, which closes them. The script now takes a latch's opening edge. It also prints the lead of the SRAM clock pins over the registers that launch the macros' inputs and capture their outputs. On the sixth route, mean insertion with its range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Fast
+   * - clk_core, 4,406 registers
+     - 3.707 ns (3.425 to 4.109)
+     - 1.646 ns (1.520 to 1.871)
+   * - clk_core, 10 SRAM clock pins
+     - 2.441 ns (2.076 to 2.540)
+     - 1.098 ns (0.915 to 1.166)
+   * - clk_pix, 482 registers
+     - 2.504 ns (2.234 to 2.787)
+     - 1.088 ns (0.974 to 1.279)
+   * - clk_ring, 1,097 registers
+     - 2.996 ns (2.776 to 3.355)
+     - 1.374 ns (1.266 to 1.570)
+   * - clk_test, 5,985 registers (shift and capture)
+     - 3.636 ns (2.696 to 4.109)
+     - 1.616 ns (1.198 to 1.871)
+   * - SRAM lead over the registers on their paths
+     - 1.303 ns (776 registers)
+     - 0.566 ns (774 registers)
+
+The tree stage set the SRAM lead to 0.892 ns against the mean of all clk_core registers, with parasitics estimated from placement. Routed, the register trees arrive about 0.4 ns later at the slow corner, so the lead there is 1.30 ns instead of the planned 0.8 ns. It costs the macro inputs setup margin: the worst flat setup path ends at RG1 A_ADDR[4] with +0.081 ns. A later build could set the lead from routed parasitics.
+
+The chip's sign-off in func gives the pixel outputs' change window at the pins, counted from the forwarded edge of pix_out_clk. The earliest change is 1.55 ns plus the worst hold slack, and the latest is 11.596 ns (20.202 ns less the 8.0 ns output delay and 0.606 ns of setup uncertainty) less the worst setup slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold slack
+     - Setup slack
+     - Window after the edge
+   * - slow
+     - +5.499 ns (pix_out_fv)
+     - +2.034 ns (pix_out_data[8])
+     - 7.05 to 9.56 ns
+   * - typical
+     - +2.561 ns (pix_out_fv)
+     - +5.638 ns (pix_out_data[8])
+     - 4.11 to 5.96 ns
+   * - fast
+     - +1.065 ns (pix_out_fv)
+     - +7.520 ns (pix_out_data[8])
+     - 2.61 to 4.08 ns
+
+The receiver's window is 1.55 to 11.6 ns, so every corner keeps at least 1 ns on each side.

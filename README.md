@@ -8,7 +8,7 @@ Both levels of the sixth route are signed off: the partition `flambeau_core` and
 
 ## Targets and measured results
 
-Layout figures come from the sixth routed build, made by `make views`, `make chip-synth` and `make chip-gds` in a fresh clone of commit `c07044c` (run "sixth route" in `runs/index.rst`), from `signoff run` on both levels of it, and from the project's own scripts on it.
+Layout figures come from the sixth routed build, made by `make views`, `make chip-synth` and `make chip-gds` in a fresh clone of commit `c07044c` (run "sixth route" in `runs/index.rst`), from `signoff run` on both levels of it, and from the project's own scripts on it (the clock skew script as of commit `6af21ca`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -26,6 +26,8 @@ Layout figures come from the sixth routed build, made by `make views`, `make chi
 | Electromigration | DC limits of the technology LEF | passes, worst 0.349 of the limit (VDD Metal1) | `make check-electromigration` |
 | Slew | 1 ns, and the Liberty limits | no pin over; worst 0.570 ns of 0.595 at an RG1 data input (slow) | `signoff` electrical |
 | Clock pin slew | 150 ps at typical | worst 119 ps | `signoff` clocks |
+| Skew at port registers | 3% of the period or 500 ps from the group's mean | worst 0.343 ns (ring ports, test modes, slow; limit 1.2 ns) | `make check-clock-skew` |
+| SRAM clock lead | about 0.8 ns ahead of the registers on the macros' paths | 1.303 ns at slow, 0.566 ns at fast | `make check-clock-skew` |
 | Scan shift | every chain | 12 chains of 496 or 497 flip-flops pass in 1,137 cycles on the final netlist | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | all known in 60,000 samples | `make check-reset` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
@@ -50,6 +52,7 @@ Open (`signoff/pending` is empty):
 
 Weaknesses seen but not failing:
 - The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision, func slow setup reads -0.156 ns at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D` and fast hold +0.036 ns (`runs/fifth-route.rst`).
+- The SRAM clock pins lead the registers on their paths by 1.30 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
 - The worst slew is 96% of the limit, at an RG1 data input, and the worst hold in the partition is +0.044 ns at a pixel input.
 - In the test modes the falling edge of pix_out_clk, which the tester reads like data, meets its strobe by only 0.939 ns through the partition's views, and 0.687 ns in flat timing, of the 40 ns test period at the slow corner, since the pad takes 4.1 ns into the board's 10 pF (`runs/test-mode-views.rst`, `runs/sixth-route.rst`).
 
