@@ -179,10 +179,27 @@ A trial of the release order
 
 A fresh clone of commit ``1f49d57`` ran ``make signoff`` with an empty build folder, as a trial of the parallel order and not as the release. The partition's views were done after 2 hours, and its ``6_final.def`` equals the signed-off one byte for byte. The ECO partition's GDS followed 2 hours 33 minutes after the start, and its ``6_final.def`` equals this record's byte for byte too. Both branches' early own scripts passed, the strict antenna deck on both chips included. The partition runs went slower side by side at three threads each (the frozen one's macros check after 48 minutes), so they now run at four. The trial was stopped 3 hours after its start, with both partitions' sign-off runs unfinished, so it gives no verdict.
 
+The ECO chip's frozen check, third attempt
+------------------------------------------
+
+The DEF start failed because the check reads a DEF with the kit's LEF list, which holds no pad cells. The configuration now names the four LEF files that the chip flow read under ``[platform]``, the flow's I/O library and bond pad included. The kit's own I/O LEF was tried first and failed ``routing`` ("4 layers, vias or cells of the database are not platform.lef's: sg13g2_Filler1000, ..."), since the flow's copy defines the filler cells differently. Naming the bond pad and an I/O cell as ``[[macro]]`` entries also read the DEF, but failed ``macros`` for want of a Liberty view and a model of the bond pad. With the flow's files the check reads the start and passes six of its seven items::
+
+    FAIL  frozen       6 of 7 items passed, 42 s
+            fail outline: 1 changes: core (was 321.6 374.52 2438.4 2385.48, is 321.6 321.6 2438.4 2438.4) [open: tool: ...]
+    PASS  routing      6 of 6 items passed, 114 s
+    PASS  drc          3 of 3 items passed, 2414 s
+    PASS  mutants      2 of 2 items passed, 2745 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL flambeau_chip_eco (not signed off): 31 passed; failed: frozen; not applicable: rebuilt, faults
+
+This is ``signoff run signoff/flambeau_chip_eco.toml -j 2 --release`` on the second ECO route's chip, 46 minutes. Ports, netlist, pins, pin order, placement and base layers show 0 changes, and the goal ``cells_added`` reads 0. The one failing item compares one layout read two ways. A DEF holds no core area, so the check takes the start's core from the rows, which the chip has only where its diodes stand, and the final layout's from the database, where the floorplan set it. The die is the same in both. The item stays in ``signoff/pending`` as a fault of the command, with ``make check-eco-chip`` in its place, and the row for ``cells_added`` is removed. Under ``--release`` an open row counts as failed, so the ECO chip cannot give SIGNOFF PASS while the item stands.
+
 What failed or went unchecked
 -----------------------------
 
-- The ECO chip's ``[frozen]`` check and its ``cells_added`` goal cannot run on a database that equals its start (``signoff/pending``).
+- The ECO chip's ``[frozen]`` check fails its outline item on a DEF start, which holds no core area (``signoff/pending``). A database start cannot be used, because it equals the final layout. The first two attempts are described above.
 - The chip takes a partition whose report says PASS as a black box in DRC, and the partition's own run leaves the kit's extra rules out, as a release of over 10,000 cells does. The extra rules have therefore not been run inside either partition in any finished run.
 - No sign-off figure of the level_small path itself was taken in this run. The partition's worst setup and hold over every endpoint, above, bound it.
 - This is not the release run. The release reruns every level from a clean clone.

@@ -4,7 +4,7 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 ![Routed flambeau_core](runs/routed.png)
 
-The frozen design is the sixth route. The production revision subtracts a per-channel black-level offset from the small-pixel sample and is made as an ECO on the frozen routed database (`make eco`), signed off in configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. Under the present locked limits the frozen partition, the frozen chip and the ECO partition each give SIGNOFF PASS. The ECO chip passes every check that judges it and is SIGNOFF OPEN on two items where `signoff` cannot compare its database with the frozen chip's, which it equals byte for byte (see Open). Release 1.0, one `make signoff` from a clean clone, has not been run yet, so the design is not yet signed off as a release. `signoff` times mode func at the slow, typical and fast corners, and the test modes shift and capture at the slow and fast corners, where the chip times the partition through views written from its own test-mode constraints (`runs/test-mode-views.rst`).
+The frozen design is the sixth route. The production revision subtracts a per-channel black-level offset from the small-pixel sample and is made as an ECO on the frozen routed database (`make eco`), signed off in configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. Under the present locked limits the frozen partition, the frozen chip and the ECO partition each give SIGNOFF PASS. The ECO chip passes every check that judges it and is SIGNOFF OPEN on one item where `signoff` cannot compare its database with the frozen chip's, which it equals byte for byte (see Open). Release 1.0, one `make signoff` from a clean clone, has not been run yet, so the design is not yet signed off as a release. `signoff` times mode func at the slow, typical and fast corners, and the test modes shift and capture at the slow and fast corners, where the chip times the partition through views written from its own test-mode constraints (`runs/test-mode-views.rst`).
 
 ## Targets and measured results
 
@@ -46,13 +46,13 @@ Closed:
 - The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round repair, a drive round and an antenna round at the SRAM pins on the routed database, fill, GDS and the hand-off views, and the chip flow from the pad ring to GDS with seal ring and fill.
 - A fresh clone's `make` rebuilds the signed-off layout exactly, since each stage runs at a fixed thread count (`runs/sixth-route.rst`).
 - Sign-off of the frozen partition and chip under the present limits: SIGNOFF PASS on both.
-- The black-level ECO (`runs/eco.rst`, `runs/eco-second-route.rst`): patches in `eco/` for the RTL, the model and the bench's cases, and `make eco` from the patched copy to the ECO partition's GDS and views and the chip around it. The spare pool could not meet the slew and setup limits, so the patch is 94 gates and 127 buffers of new cells and 7 diodes, an all-layer ECO. The ECO partition gives SIGNOFF PASS (30 checks), and the ECO chip passes every check but the two in Open. The own scripts pass on the ECO levels, the strict antenna deck included.
+- The black-level ECO (`runs/eco.rst`, `runs/eco-second-route.rst`): patches in `eco/` for the RTL, the model and the bench's cases, and `make eco` from the patched copy to the ECO partition's GDS and views and the chip around it. The spare pool could not meet the slew and setup limits, so the patch is 94 gates and 127 buffers of new cells and 7 diodes, an all-layer ECO. The ECO partition gives SIGNOFF PASS (30 checks), and the ECO chip passes every check but one item of `[frozen]` (see Open). The own scripts pass on the ECO levels, the strict antenna deck included.
 - `make handoff` gathers the GDS, LEF, Liberty, netlists, SPEF, SDC, ECO databases, pad list and integration notes of both revisions into `build/handoff/` with a manifest of checksums and sizes.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, the antenna deck with a diode counted only on the layers that join it, the build times in blanking, the ECO chip against the frozen chip, and the floorplan and spare-cell check in CI.
 
 Open (`signoff/pending` and below):
 - Release 1.0: `make signoff` (which holds every run to `--release`) from a clean clone has not been run. Every figure above comes from the runs named in the table.
-- The `[frozen]` check of `flambeau_chip_eco` stops, because the chip's database around the ECO partition is byte for byte the frozen chip's ("frozen.start is the final layout itself"). With the frozen chip's DEF as the start, the check cannot read the bond pad cells. The goal `cells_added` (at most 0) takes its figure from that check, so it has none. Both stand in `signoff/pending` as faults of the command, and `make check-eco-chip` stands in for them: it finds the ECO chip's database and both netlists equal to the frozen chip's.
+- The `[frozen]` check of `flambeau_chip_eco` fails one of its seven items. The chip's database around the ECO partition is byte for byte the frozen chip's, and the check takes no start equal to the final layout, so its start is the frozen chip's DEF. A DEF holds no core area, and the check takes the start's core from the rows and the final's from the database, so the item `outline` compares one layout read two ways. It stands in `signoff/pending` as a fault of the command, and `make check-eco-chip` stands in for it by finding the ECO chip's database and both netlists equal to the frozen chip's. Ports, netlist, pins, pin order, placement and base layers pass with 0 changes, and the goal `cells_added` reads 0 (`runs/eco-second-route.rst`).
 
 Weaknesses seen but not failing:
 - The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing FLAT_LIBERTY=kit`), the ECO chip reads -0.156 ns of func slow setup at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D`, and hold of +0.036 ns at func fast and +0.010 ns in the test modes (`runs/eco-second-route.rst`).
