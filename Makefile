@@ -111,11 +111,15 @@ CORE_ECO = $(call CORE_ECO_ROUND,func,5_2_route.odb,5_3_eco_func.odb) && \
 repair: route
 	$(call content_stage,eco,$(CORE_BUILD)/5_2_route.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/eco.tcl $(wildcard constraints/flambeau_core/*.sdc) $(CORE_CONFIG),$(CORE_BUILD)/5_3_eco.odb,$(CORE_ECO))
 
-# Drivers sized up on the extracted routing where the ECO's repeaters are too weak
-CORE_DRIVE = $(ROUTE_ORFS) run ECO_INPUT=5_3_eco.odb \
-  RUN_SCRIPT=$(abspath flow/core/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract && \
-  $(ROUTE_ORFS) run ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_drive.odb \
-  RUN_SCRIPT=$(abspath flow/core/drive.tcl) RUN_LOG_NAME_STEM=5_4_drive
+# Drivers sized up on the extracted routing where the ECO's repeaters are too
+# weak. Legalization moves cells beside the sized drivers and their nets are
+# routed again, so a second round judges the new routing.
+CORE_DRIVE_ROUND = $(ROUTE_ORFS) run ECO_INPUT=$(1) \
+  RUN_SCRIPT=$(abspath flow/core/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract_$(3) && \
+  $(ROUTE_ORFS) run ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
+  RUN_SCRIPT=$(abspath flow/core/drive.tcl) RUN_LOG_NAME_STEM=5_4_drive_$(3)
+CORE_DRIVE = $(call CORE_DRIVE_ROUND,5_3_eco.odb,5_4_drive_1.odb,1) && \
+  $(call CORE_DRIVE_ROUND,5_4_drive_1.odb,5_4_drive.odb,2)
 
 drive: repair
 	$(call content_stage,drive,$(CORE_BUILD)/5_3_eco.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/drive.tcl constraints/flambeau_core/func.sdc $(CORE_CONFIG),$(CORE_BUILD)/5_4_drive.odb,$(CORE_DRIVE))

@@ -856,11 +856,11 @@ The trees are built in two steps. The register trees of clk_core, clk_pix and cl
 
 The tree builder hangs a few registers on buffers of a higher level, beside leaf buffers. A register more than 200 um from such a driver gets a buffer of its own beside it, since one of them had 206 ps of clock slew at the typical corner where 150 ps is the limit.
 
-Hold is repaired after the trees in each mode and at each corner in a session of its own, as the sign-off timing reads them. With both corners loaded in one session the ports' reference clock took the slow corner's latency at the fast corner too, and hold at the pixel and ring inputs looked met when it was not.
+Hold is repaired after the trees in each mode and at each corner in a session of its own, as the sign-off timing reads them. With both corners loaded in one session the ports' reference clock took the slow corner's latency at the fast corner too, and hold at the pixel and ring inputs looked met when it was not. Every stage from the resize on runs on one thread, except the detailed router, which takes the stage's thread count. At six threads the timer's slacks on one database varied from run to run, so the hold stage of release 1.0 chose other endpoints than the sixth route's build had, and every later stage built a different layout.
 
 Setup repair after global routing keeps every buffer, since removing them took out hold buffers of the test modes, which that session does not time. After detailed routing an ECO stage extracts the routed wires, repairs slew, capacitance, fanout and hold in mode func on both corners with those parasitics, repairs the hold of the test modes in a second round, and routes again only the nets that each round touched.
 
-The resizer has no wire parasitics for the nets that it makes in the ECO stage, so its repeaters on long routes came out as the smallest buffer. A drive round follows on the extracted routing. Each driver of a net whose slow-corner slew exceeds 75% of its limit is sized up one step at a time, and so is the driver of a flip-flop clock pin above 0.19 ns at the slow corner, which is about 0.12 ns at the typical corner where the clock slew limit of 0.15 ns applies. Other clock nets are left as built, so that the SRAM branch keeps its lead. The round sized 47 buffers from sg13g2_buf_1 to sg13g2_buf_2 and two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16, and left worst setup and hold where they were.
+The resizer has no wire parasitics for the nets that it makes in the ECO stage, so its repeaters on long routes came out as the smallest buffer. A drive round follows on the extracted routing. Each driver of a net whose slow-corner slew exceeds 75% of its limit is sized up one step at a time, and so is the driver of a flip-flop clock pin above 0.19 ns at the slow corner, which is about 0.12 ns at the typical corner where the clock slew limit of 0.15 ns applies. Other clock nets are left as built, so that the SRAM branch keeps its lead. The round sized 47 buffers from sg13g2_buf_1 to sg13g2_buf_2 and two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16, and left worst setup and hold where they were. Placing the design legally after the sizing moves cells beside the sized drivers, and their nets are routed again, so a net can end longer than the one that was judged. In release 1.0 one buffer into RG1's data input moved one row, its net rose from 39.4 fF to 65.8 fF, and the pin read 0.659 ns against 0.595 ns. A second drive round therefore judges the extracted routing of the first.
 
 Antennas
 --------

@@ -14,7 +14,9 @@ check_placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_options [list \
   -output_drc $::env(CORE_BUILD_DIR)/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set_thread_count $stage_threads
 detailed_route {*}$route_options
+set_thread_count 1
 
 # ANTENNAS
 # Diodes may go on nets inside the delay lines, whose fixed flag only kept the
@@ -29,7 +31,9 @@ while { [check_antennas] > 0 && $rounds < 3 } {
   repair_antennas -ratio_margin 10
   filler_placement $row_fill
   check_placement
+  set_thread_count $stage_threads
   detailed_route {*}$route_options
+  set_thread_count 1
   incr rounds
 }
 check_antennas -report_file $::env(CORE_BUILD_DIR)/5_2_antennas.rpt

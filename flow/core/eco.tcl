@@ -116,7 +116,9 @@ check_placement
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_options [list \
   -output_drc $::env(CORE_BUILD_DIR)/5_3_eco_${mode}_drc.rpt -droute_end_iter 64 -verbose 1]
+set_thread_count $stage_threads
 detailed_route {*}$route_options
+set_thread_count 1
 
 # ANTENNAS
 # Rerouted nets can break the antenna rule again.
@@ -129,7 +131,9 @@ while { [check_antennas] > 0 && $rounds < 3 } {
   repair_antennas -ratio_margin 10
   filler_placement $row_fill
   check_placement
+  set_thread_count $stage_threads
   detailed_route {*}$route_options
+  set_thread_count 1
   incr rounds
 }
 check_antennas -report_file $::env(CORE_BUILD_DIR)/5_3_antennas_$mode.rpt

@@ -4,6 +4,10 @@
 set mode $::env(HOLD_MODE)
 set corner $::env(HOLD_CORNER)
 
+# The timer's slacks varied between runs at six threads on one database, so
+# the hold repair, which picks its endpoints from them, runs on one thread.
+set_thread_count 1
+
 # DATABASE
 read_db $::env(CORE_BUILD_DIR)/$::env(HOLD_INPUT)
 foreach library [expr { $corner == "fast" ? $::env(FAST_LIB_FILES) : $::env(SLOW_LIB_FILES) }] {

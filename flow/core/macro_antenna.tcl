@@ -154,7 +154,9 @@ filler_placement $row_fill
 check_placement
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_thread_count $stage_threads
 detailed_route -output_drc $::env(CORE_BUILD_DIR)/5_5_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+set_thread_count 1
 global_connect
 
 # CHECK AFTER

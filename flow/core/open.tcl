@@ -1,6 +1,12 @@
 # DATABASE
 read_db $::env(CORE_BUILD_DIR)/$stage_input
 
+# THREADS
+# Timing repair runs on one thread, because the timer's slacks on one database
+# varied between runs at six threads. Only the router takes the stage's count.
+set stage_threads [thread_count]
+set_thread_count 1
+
 # LIBRARIES
 # Repair sees both corners, so hold is fixed at the fast one and setup at the slow one.
 define_corners slow fast
