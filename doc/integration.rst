@@ -3,7 +3,7 @@ Flambeau-HDR integration notes
 
 Flambeau-HDR is a 2,760 um square die in IHP SG13G2 with 68 pads, 17 on each edge, for a 68-pin QFN. The pad-ring top ``flambeau_chip`` holds the pads, the seal ring, the fill and the core supply ring around one hardened partition, ``flambeau_core``, which holds all logic and the ten SRAMs. The sensor connects on the west edge and the SoC on the east edge, a host programs the chip through a register ring on the north edge, and the two test pins sit on the south edge. Pin functions are given in the specification, section Ports, and pad positions and board timing in the pad list.
 
-The frozen revision is the sixth route, and the production revision is the black-level ECO made on it. Figures below name the run that gave them. The frozen partition, the frozen chip and the ECO partition give SIGNOFF PASS. The ECO chip passes every check that judges its layout and timing, and is open only where the sign-off command cannot compare its database with the frozen chip's, which it equals byte for byte.
+The frozen revision is the design that ``make`` builds, and the production revision is the black-level ECO made on its routed database. Figures below name the run that gave them. Release 1.0 is not signed off. It rebuilt both revisions in a fresh clone, and both partitions fail the slew limit at one SRAM data input (0.659 ns against 0.595 ns at RG1's A_DIN[42], slow corner), so neither chip is signed off either. Every other check passes. The hand-off folder of release 1.0 holds that layout. The sixth route and the second ECO route, which earlier runs signed off outside a release, have other layouts that the release did not rebuild, because the flow's hold stage did not repeat its result at six threads (``runs/release-1.0.rst``).
 
 Clocks
 ------
@@ -73,7 +73,7 @@ The core runs at 1.2 V and the I/O at 3.3 V. The supply pads are:
      - W10, N6, E10, S4, S8, S15
      - 6
 
-Each core supply pad joins the core supply ring by a 28 um strap. The requirement's 3% static drop per rail is shared between the levels, 2% in the partition and 1% at the top, since the two drops add. On the sixth route the partition dropped 0.138% on VDD (0.11% on VSS in the fifth route, on the same layout), and the chip around it 0.365% on VDD and 0.382% on VSS (run of the second ECO route). The black-level ECO partition drops 0.143% on VDD and 0.109% on VSS, and the chip around it 0.367% on VDD and 0.385% on VSS against its 1% (second ECO route). The partition's worst electromigration ratio is 0.349 of the limit, on VDD Metal1, in both revisions.
+Each core supply pad joins the core supply ring by a 28 um strap. The requirement's 3% static drop per rail is shared between the levels, 2% in the partition and 1% at the top, since the two drops add. On the sixth route the partition dropped 0.138% on VDD (0.11% on VSS in the fifth route, on the same layout), and the chip around it 0.365% on VDD and 0.382% on VSS (run of the second ECO route). The black-level ECO partition drops 0.143% on VDD and 0.109% on VSS, and the chip around it 0.367% on VDD and 0.385% on VSS against its 1% (second ECO route). The partition's worst electromigration ratio is 0.349 of the limit, on VDD Metal1, in both revisions. In release 1.0 the partitions dropped 0.135% and 0.144%, the frozen chip 0.365% on VDD and 0.382% on VSS, the ECO chip 0.367% on VDD and 0.384% on VSS, and the worst electromigration ratio was 0.354 (VDD Metal1) in the frozen partition and 0.354 (VDD Metal1) in the ECO partition.
 
 Power is taken over the active lines of the testbench's sustained workload, at the typical corner only, which is the sign-off default when the configuration names none.
 
@@ -95,6 +95,18 @@ Power is taken over the active lines of the testbench's sustained workload, at t
    * - flambeau_chip, the partition included
      - black-level ECO, second route
      - 67.14 mW
+   * - flambeau_core
+     - release 1.0
+     - 43.35 mW
+   * - flambeau_chip, the partition included
+     - release 1.0
+     - 66.73 mW
+   * - flambeau_core_eco
+     - release 1.0
+     - 43.61 mW
+   * - flambeau_chip_eco, the partition included
+     - release 1.0
+     - 67.11 mW
 
 Power at the slow and fast corners is not measured, and the records do not split the chip's figure between VDD and IOVDD.
 
@@ -109,7 +121,7 @@ The flow, the sign-off of both levels and the flat timing script read the flow p
    :header-rows: 1
 
    * - Check
-     - Revision 0.1.3 (signed off)
+     - Revision 0.1.3 (second ECO route)
      - Revision 0.1.4
      - Worst endpoint with 0.1.4
    * - func slow setup
@@ -164,7 +176,7 @@ Every slack below is taken with extracted parasitics and 5% OCV, after the setup
      - +0.062 ns, shift fast
      - ``u_core/u_frame_control/pending_est_enable_reg/D``
 
-The ECO column comes from the second ECO route. The partition's worst setup and hold slack are what is left after the 3% setup uncertainty (0.283 ns of the core clock's period), the 50 ps hold uncertainty and 5% OCV, so they are margins beyond those the specification requires, and both sit in the partition (RG1's address at the north edge row, and the pixel input at the west edge).
+The ECO column comes from the second ECO route. In release 1.0 the partition's worst setup slack is +0.060 ns, again at RG1's A_ADDR[4], and its worst hold slack +0.048 ns in the test modes at the fast corner, at ``u_frame_control/u_input_overflow_sync/stage1_reg/D`` (+0.047 ns and +0.041 ns in the ECO partition). The frozen chip's pixel inputs meet setup by +0.623 ns at pix_in_data[3] and hold by +0.541 ns, and its outputs setup by +1.975 ns and hold by +1.209 ns. Flat timing of release 1.0 gives +0.101 ns of setup and +0.052 ns of hold on the frozen levels and +0.088 ns and +0.045 ns on the ECO levels. The partition's worst setup and hold slack are what is left after the 3% setup uncertainty (0.283 ns of the core clock's period), the 50 ps hold uncertainty and 5% OCV, so they are margins beyond those the specification requires, and both sit in the partition (RG1's address at the north edge row, and the pixel input at the west edge).
 
 The SRAM clock pins were planned to lead the registers around them by about 0.8 ns. As routed on the sixth route, the lead over the registers on the macros' paths is 1.303 ns at the slow corner and 0.566 ns at the fast corner (1.308 ns and 0.564 ns in the black-level ECO). The tree stage set the lead from placement estimates, and the routed register trees arrive about 0.4 ns later at the slow corner. Every path into a macro input therefore has about 0.5 ns less setup margin at the slow corner than the plan gave it, and the worst setup paths of the table above, both at RG1's address, are such paths.
 
@@ -224,7 +236,7 @@ In the test modes pix_out_clk is a copy of the test clock that the tester reads 
 Hand-off items
 --------------
 
-``make handoff`` builds whatever is missing, the ECO included, and gathers the items into ``build/handoff/``, one folder for each revision. ``build/handoff/MANIFEST`` lists every file with its SHA-256 checksum and size in bytes. ``make signoff`` ends with the same target, so a release run hands off from the layouts it signed off.
+``make handoff`` builds whatever is missing, the ECO included, and gathers the items into ``build/handoff/``, one folder for each revision. ``build/handoff/MANIFEST`` lists every file with its SHA-256 checksum and size in bytes. ``make signoff`` ends with the same target, so a release run hands off from the layouts that it judged. The hand-off of release 1.0 holds layouts that fail one slew limit, as stated at the start of these notes.
 
 .. list-table::
    :header-rows: 1

@@ -136,5 +136,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (partition and chip); strict antenna deck 0
      - 42,642
      - eco-second-route.rst
+   * - release 1.0: ``make signoff`` in a fresh clone, all four levels
+     - 23274df
+     - GDS of both revisions, ``signoff run --release`` on all four levels, own scripts, hand-off; no level passes (slew at RG1's A_DIN[42] 0.659 ns in both partitions)
+     - +0.060 (partition), +0.047 (ECO partition), +0.623 (chip, pixel input)
+     - 0.00
+     - +0.048 (shift, fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (all four levels); strict antenna deck 0 on both chips
+     - 42,342 (frozen), 42,571 (ECO)
+     - release-1.0.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

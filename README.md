@@ -2,65 +2,67 @@
 
 Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automotive cameras in IHP SG13G2. It takes 1280x960 RGGB frames at 30 frames/s from a split-pixel sensor on a 12-bit DDR bus, corrects the small-pixel sample by a ratio grid that it estimates itself, merges both samples into a 20-bit value with a noise-table blend and a motion fallback, and tone-maps the result to 12 bits with clip-limited curves from 8x4 tile histograms. The chip is a pad-ring top `flambeau_chip` around one hardened partition `flambeau_core` that holds all logic and ten SRAMs.
 
-![Routed flambeau_core](runs/routed.png)
+![Routed flambeau_core, release 1.0](runs/release-1.0.png)
 
-The frozen design is the sixth route. The production revision subtracts a per-channel black-level offset from the small-pixel sample and is made as an ECO on the frozen routed database (`make eco`), signed off in configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. Under the present locked limits the frozen partition, the frozen chip and the ECO partition each give SIGNOFF PASS. The ECO chip passes every check that judges it and is SIGNOFF OPEN on one item where `signoff` cannot compare its database with the frozen chip's, which it equals byte for byte (see Open). Release 1.0, one `make signoff` from a clean clone, has not been run yet, so the design is not yet signed off as a release. `signoff` times mode func at the slow, typical and fast corners, and the test modes shift and capture at the slow and fast corners, where the chip times the partition through views written from its own test-mode constraints (`runs/test-mode-views.rst`).
+The frozen design is the partition and chip that `make` builds from this repository, and the production revision subtracts a per-channel black-level offset from the small-pixel sample as an ECO on the frozen routed database (`make eco`), with sign-off configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. The picture shows the partition of release 1.0.
+
+**Release 1.0 is not signed off.** One `make signoff` in a fresh clone of commit `23274df` (`runs/release-1.0.rst`) rebuilt all four levels and ran `signoff run --release` on each. No level gives SIGNOFF PASS. Both partitions fail one slew pin, `u_ratio_correct/u_rg1/u_macro/A_DIN[42]` at 0.659 ns against 0.595 ns at the slow corner, and the `record` check, since their figures differ from those recorded for the sixth route. The chips fail `levels`, because their partitions failed, and `record`. The ECO chip also fails the one `[frozen]` item that the command cannot judge (see Open). Every other check passes at every level, and so do the own scripts. The release did not rebuild the sixth route, because the timer gave other hold slacks at six threads under load, and in its layout the drive round left one moved buffer too weak. The flow has been changed for both causes since (see Open), and that flow has not yet been run to sign-off. Earlier, outside a release, the sixth route gave SIGNOFF PASS at both frozen levels and the second ECO route at the ECO partition (`runs/sixth-route.rst`, `runs/eco-second-route.rst`).
 
 ## Targets and measured results
 
-The frozen column comes from the sixth routed build, made in a fresh clone of commit `c07044c` (run "sixth route" in `runs/index.rst`), from `signoff run` on both levels of it, and from the project's own scripts on it. Its bench figures, the IR drop at the top, and both levels' sign-off under the present limits come from commit `fc4fe07` (run "black-level ECO, second route"). The ECO column comes from `make eco` on the sixth route, `signoff run` on both ECO configurations and the own scripts on the ECO levels at commit `fc4fe07` (the same run).
+Every figure comes from release 1.0, from `signoff run --release` on each level and from the project's own scripts on the same build, at commit `23274df`. `signoff` times mode func at the slow, typical and fast corners, and the test modes shift and capture at the slow and fast corners.
 
-| Target | Specification | Frozen design | ECO | Source |
+| Target | Specification | Frozen design, release 1.0 | ECO, release 1.0 | Source |
 |---|---|---|---|---|
-| Core clock, setup | 106 MHz (9.434 ns) at slow, 1.08 V, 125 C, 5% OCV | met in every mode and corner, worst +0.041 ns | met, worst +0.033 ns | `signoff` slack, partition |
-| Hold | closed at every corner | met, worst +0.044 ns | met, worst +0.035 ns | `signoff` slack, partition |
-| Pixel outputs | 8.0 ns setup, -1.5 ns hold against pix_out_clk into 10 pF | met, worst setup +2.034 ns, hold +1.065 ns | met, +2.022 ns, +1.064 ns | `signoff` slack, chip, func |
-| Chip test modes | 40 ns test clock, tester budgets of 1.0 to 10.0 ns in and 0.0 to 10.0 ns out | met, worst output setup +0.939 ns (pix_out_clk, slow), hold +1.221 ns (pix_in_data[10], fast) | met, +0.890 ns, +1.192 ns | `signoff` slack, chip, shift and capture |
-| Flat timing of both levels | every mode and corner | met, worst setup +0.081 ns (func slow), hold +0.065 ns (shift fast) | met, worst setup +0.076 ns (func slow), hold +0.062 ns (shift fast) | `make check-flat-timing` |
+| Core clock, setup | 106 MHz (9.434 ns) at slow, 1.08 V, 125 C, 5% OCV | met in every mode and corner, worst +0.060 ns | met, worst +0.047 ns | `signoff` slack, partition |
+| Hold | closed at every corner | met, worst +0.048 ns | met, worst +0.041 ns | `signoff` slack, partition |
+| Pixel outputs | 8.0 ns setup, -1.5 ns hold against pix_out_clk into 10 pF | met, worst setup +1.975 ns, hold +1.209 ns | met, +1.969 ns, +1.212 ns | `signoff` slack, chip, func |
+| Pixel inputs | 4.5 ns max and 1.0 ns min after each edge | met, worst setup +0.623 ns, hold +0.541 ns | met, +0.665 ns, +0.529 ns | `signoff` slack, chip, func |
+| Chip test modes | 40 ns test clock, tester budgets of 1.0 to 10.0 ns in and 0.0 to 10.0 ns out | met, worst output setup +0.944 ns (pix_out_clk, slow), input hold +1.271 ns (fast) | met, +0.906 ns, +1.257 ns | `signoff` slack, chip, shift and capture |
+| Flat timing of both levels | every mode and corner | met, worst setup +0.101 ns (func slow), hold +0.052 ns (shift fast) | met, worst setup +0.088 ns (func slow), hold +0.045 ns (shift fast) | `make check-flat-timing` |
 | Latency, input pixel to output pixel | at most 1,690 pixel clocks, identical every frame | 1,686, spread 0 | 1,686, spread 0, with offsets programmed | bench `workload`, 3 frames |
 | Core clocks per pixel | at most 2.0 | 2.000 | 2.000 | bench `throughput` |
-| Grid build in blanking | within 40 input lines after the frame's last line | 5.55 lines | 5.55 lines | bench `blanking`, from cause grid_swap on irq; `make check-build-lines` reads the same from the done strobe |
+| Grid build in blanking | within 40 input lines after the frame's last line | 5.55 lines | 5.55 lines | bench `blanking`, from cause grid_swap on irq |
 | Curve build in blanking | within 40 input lines after the frame's last line | 2.61 lines | 2.61 lines | bench `workload`, from cause curves_done on irq |
-| Cells | about 31,000 | 30,489 logic cells synthesized, 37,882 with buffers and ties | 30,611 logic cells, 221 cells and 7 diodes added by the ECO | `signoff` size and frozen |
-| Starting utilization | 53% | 51.99% at the floorplan, 56.79% final | 56.86% final | `make check-utilization` |
-| Global route overflow | none | 0 | not printed by the incremental route; detailed route 0 violations | flow |
-| Static IR drop | 2% of 1.2 V in the partition, 1% at the top | 0.14% in the partition, 0.382% at the top | 0.143% in the partition, 0.385% at the top | `signoff` ir |
-| Electromigration | DC limits of the technology LEF | worst 0.349 of the limit (VDD Metal1) | worst 0.349 of the limit (VDD Metal1) | `make check-electromigration` |
-| Slew | 1 ns, and the Liberty limits | worst 0.570 ns of 0.595 at an RG1 data input (slow) | the same pin and figure | `signoff` electrical |
-| Clock pin slew | 150 ps at typical | worst 119 ps | worst 119 ps | `signoff` clocks |
-| Skew at port registers | 3% of the period or 500 ps from the group's mean | worst 0.343 ns (limit 1.2 ns) | worst 0.342 ns | `make check-clock-skew` |
-| SRAM clock lead | about 0.8 ns ahead of the registers on the macros' paths | 1.303 ns at slow, 0.566 ns at fast | 1.308 ns, 0.564 ns | `make check-clock-skew` |
+| Cells | about 31,000 | 30,489 logic cells synthesized, 42,342 placed with buffers, ties and diodes | 30,611 logic cells, 221 cells added, 42,571 placed | `signoff` size and frozen |
+| Starting utilization | 53% | 51.99% at the floorplan, 56.76% final | 56.83% final | `make check-utilization` |
+| Global route overflow | none | 0 | not printed by the incremental route | flow |
+| Static IR drop | 2% of 1.2 V in the partition, 1% at the top | 0.135% in the partition, 0.382% at the top | 0.144% in the partition, 0.384% at the top | `signoff` ir |
+| Electromigration | DC limits of the technology LEF | worst 0.354 of the limit (VDD Metal1) | worst 0.354 of the limit (VDD Metal1) | `make check-electromigration` |
+| Slew | 1 ns, and the Liberty limits | **missed**: 0.659 ns at RG1's A_DIN[42], limit 0.595 ns (slow, every mode) | **missed**, the same pin and figure | `signoff` electrical |
+| Clock pin slew | 150 ps at typical | worst 113 ps | worst 111 ps | `signoff` clocks |
+| Skew at port registers | 3% of the period or 500 ps from the group's mean | worst 0.339 ns from the mean | worst 0.338 ns | `make check-clock-skew` |
+| SRAM clock lead | about 0.8 ns ahead of the registers on the macros' paths | 1.338 ns at slow, 0.570 ns at fast | 1.353 ns, 0.577 ns | `make check-clock-skew` |
 | Scan shift | every chain | 12 chains of 496 or 497 flip-flops in 1,137 cycles | the same chains pass | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | all known in 60,000 samples | all known | `make check-reset` |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | `signoff` mutants |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.4% of branches | 99.8%, 99.4% | `signoff` coverage |
 | Antennas | the kit's ratios, with a diode counted only on the layers that join it | no marker on the chip's GDS | no marker on the ECO chip's GDS | `make check-antenna` |
 | DRC, LVS | no marker | partition: DRC 0, LVS pass; chip: DRC 0 with the kit's extra rules on the top's layout, LVS pass | the same at both ECO levels | `signoff` drc, lvs |
-| Power, typical, workload's active lines | 50 to 90 mW planned for the core | partition 43.4 mW, chip 66.8 mW | partition 43.63 mW, chip 67.14 mW | `signoff` power |
+| Power, typical, workload's active lines | 50 to 90 mW planned for the core | partition 43.35 mW, chip 66.73 mW | partition 43.61 mW, chip 67.11 mW | `signoff` power |
 
 ## Closed and open
 
 Closed:
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`) and the integration notes (`doc/integration.rst`).
-- Bit-exact reference model and the chip-level testbench. Its 12 runs pass at RTL and on both gate netlists of the frozen and the ECO partition. The grid build's time is read at the pins: in the run `blanking` a frame sent two lines after the last, below the legal blanking, waits in the input FIFO until the builds end, and its first pixel raises grid_swap (`runs/eco-second-route.rst`). The three surviving mutants are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
-- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round repair, a drive round and an antenna round at the SRAM pins on the routed database, fill, GDS and the hand-off views, and the chip flow from the pad ring to GDS with seal ring and fill.
-- A fresh clone's `make` rebuilds the signed-off layout exactly, since each stage runs at a fixed thread count (`runs/sixth-route.rst`).
-- Sign-off of the frozen partition and chip under the present limits: SIGNOFF PASS on both.
-- The black-level ECO (`runs/eco.rst`, `runs/eco-second-route.rst`): patches in `eco/` for the RTL, the model and the bench's cases, and `make eco` from the patched copy to the ECO partition's GDS and views and the chip around it. The spare pool could not meet the slew and setup limits, so the patch is 94 gates and 127 buffers of new cells and 7 diodes, an all-layer ECO. The ECO partition gives SIGNOFF PASS (30 checks), and the ECO chip passes every check but one item of `[frozen]` (see Open). The own scripts pass on the ECO levels, the strict antenna deck included.
-- `make handoff` gathers the GDS, LEF, Liberty, netlists, SPEF, SDC, ECO databases, pad list and integration notes of both revisions into `build/handoff/` with a manifest of checksums and sizes.
-- The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, the antenna deck with a diode counted only on the layers that join it, the build times in blanking, the ECO chip against the frozen chip, and the floorplan and spare-cell check in CI.
+- Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`, with the check of release 1.0 that covers each case), the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`) and the integration notes (`doc/integration.rst`).
+- Bit-exact reference model and the chip-level testbench. Its 12 runs pass at RTL and in gate simulation at all four levels of release 1.0. The grid build's time is read at the pins: in the run `blanking` a frame sent two lines after the last, below the legal blanking, waits in the input FIFO until the builds end, and its first pixel raises grid_swap (`runs/eco-second-route.rst`). The three surviving mutants are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
+- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round repair, the drive rounds and an antenna round at the SRAM pins on the routed database, fill, GDS and the hand-off views, and the chip flow from the pad ring to GDS with seal ring and fill.
+- The black-level ECO (`runs/eco.rst`, `runs/eco-second-route.rst`): patches in `eco/` for the RTL, the model and the bench's cases, and `make eco` from the patched copy to the ECO partition's GDS and views and the chip around it. The spare pool could not meet the slew and setup limits, so the patch is 94 gates and 127 buffers of new cells and 7 diodes, an all-layer ECO.
+- `make signoff` rebuilds all four levels from a clean clone, runs `signoff run --release` on each and the own scripts on the frozen and the ECO levels, and ends with `make handoff`, which gathers the GDS, LEF, Liberty, netlists, SPEF, SDC, ECO databases, pad list and integration notes of both revisions into `build/handoff/` with a manifest of checksums and sizes. Release 1.0 ran it in 4 hours 36 minutes.
+- The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, the antenna deck with a diode counted only on the layers that join it, the build times in blanking, the ECO chip against the frozen chip, and the floorplan and spare-cell check in CI. All pass on both revisions of release 1.0.
 
 Open (`signoff/pending` and below):
-- Release 1.0: `make signoff` (which holds every run to `--release`) from a clean clone has not been run. Every figure above comes from the runs named in the table.
-- The `[frozen]` check of `flambeau_chip_eco` fails one of its seven items. The chip's database around the ECO partition is byte for byte the frozen chip's, and the check takes no start equal to the final layout, so its start is the frozen chip's DEF. A DEF holds no core area, and the check takes the start's core from the rows and the final's from the database, so the item `outline` compares one layout read two ways. It stands in `signoff/pending` as a fault of the command, and `make check-eco-chip` stands in for it by finding the ECO chip's database and both netlists equal to the frozen chip's. Ports, netlist, pins, pin order, placement and base layers pass with 0 changes, and the goal `cells_added` reads 0 (`runs/eco-second-route.rst`).
+- The slew at RG1's A_DIN[42] in both partitions of release 1.0 (0.659 ns, limit 0.595 ns), so neither partition nor chip is signed off. The drive round sized up 57 drivers and placed the design legally again, which moved the pin's driver, an `sg13g2_buf_1`, one row. Its net was routed again and rose from 39.4 fF to 65.8 fF, and the round did not judge it again. The flow now runs a second drive round on the extracted routing of the first.
+- The layout that `make` builds is not repeatable. At six threads the timer gave other hold slacks on the same database under load, so the hold stage of release 1.0 inserted 56 buffers where the sixth route's build had inserted 40, and every later stage differed. Every stage from the resize on now runs on one thread, except the detailed router. With this flow the partition, the ECO and all four sign-off runs must be made again, first with `--record`, since the release compares its figures with those in `runs/signoff.csv` (the `record` check failed at every level of release 1.0 for that reason).
+- The `[frozen]` check of `flambeau_chip_eco` fails one of its seven items. The chip's database around the ECO partition is byte for byte the frozen chip's, and the check takes no start equal to the final layout, so its start is the frozen chip's DEF. A DEF holds no core area, and the check takes the start's core from the rows and the final's from the database, so the item `outline` compares one layout read two ways. It stands in `signoff/pending` as a fault of the command, and `make check-eco-chip` stands in for it by finding the ECO chip's database and both netlists equal to the frozen chip's. Ports, netlist, pins, pin order, placement and base layers pass with 0 changes, and the goal `cells_added` reads 0 (`runs/eco-second-route.rst`). Release 1.0 ran the configuration of commit `23274df`, in which this check stops and the goal has no figure.
 
 Weaknesses seen but not failing:
-- The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing FLAT_LIBERTY=kit`), the ECO chip reads -0.156 ns of func slow setup at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D`, and hold of +0.036 ns at func fast and +0.010 ns in the test modes (`runs/eco-second-route.rst`).
-- The chip takes a partition whose report says PASS as a black box in DRC, and the partition's own run leaves the kit's extra rules out, as the command's release bars do for a design of over 10,000 cells. The extra rules have not been run inside the partition in any finished run.
-- The SRAM clock pins lead the registers on their paths by 1.30 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
-- The worst slew is 96% of the limit, at an RG1 data input, and the worst hold in the partition is +0.044 ns at a pixel input (+0.035 ns after the ECO).
+- The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing FLAT_LIBERTY=kit`), the second ECO route's chip reads -0.156 ns of func slow setup at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D`, and hold of +0.036 ns at func fast and +0.010 ns in the test modes (`runs/eco-second-route.rst`). This was not run on release 1.0.
+- The chip takes a partition whose DRC passed as a black box, and the partition's own run leaves the kit's extra rules out, as the command's release bars do for a design of over 10,000 cells. The extra rules have not been run inside the partition in any finished run.
+- The SRAM clock pins lead the registers on their paths by 1.34 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
+- The worst hold in the partition is +0.048 ns, and +0.041 ns after the ECO.
 - The ECO left the spare pool unused. Its cells sit in the north channel while the black-level registers were placed in the river, 576 um and more away, so a later change there also needs new cells.
-- In the test modes the falling edge of pix_out_clk, which the tester reads like data, meets its strobe by only 0.890 ns through the partition's views and 0.634 ns in flat timing on the ECO chip (0.939 ns and 0.687 ns frozen), of the 40 ns test period at the slow corner, since the pad takes 4.1 ns into the board's 10 pF (`runs/test-mode-views.rst`, `runs/sixth-route.rst`).
+- In the test modes the falling edge of pix_out_clk, which the tester reads like data, meets its strobe by only 0.944 ns through the partition's views and 0.693 ns in flat timing on the frozen chip of release 1.0, of the 40 ns test period at the slow corner, since the pad takes 4.1 ns into the board's 10 pF (`runs/test-mode-views.rst`).
 
 ## RTL freeze
 
@@ -86,4 +88,4 @@ The project needs the installed tools: `signoff` (the project's sign-off), OpenR
 | `make handoff` | the hand-off items of both revisions in `build/handoff/`, with `MANIFEST` |
 | `make scan-shift`, `check-reset`, `check-utilization`, `check-electromigration`, `check-clock-skew`, `check-flat-timing`, `check-pad-list`, `check-antenna`, `check-build-lines`, `check-eco-chip` | the own scripts one by one (`FLAT_LIBERTY=kit` times flat with the kit's later Liberty) |
 
-Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. The placer, tree builder and router repeat exactly only at a fixed thread count, so the partition's stages run at `NUM_CORES` (8) up to the resize and at `ROUTE_CORES` (6) from the clock trees on, the counts at which the signed-off layout was built. A full build of the partition took 2 hours in a fresh clone, the ECO about 50 minutes after it, and a sign-off run of a partition 37 to 44 minutes at 4 to 6 threads. The chip builds in about 10 minutes, and its sign-off run took 57 to 64 minutes on one core with up to 22 GB, so `make signoff` lets only one chip run at a time.
+Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. The stages up to the scan stitching run at `NUM_CORES` (8) threads. From the resize on every stage runs on one thread except the detailed router, which takes `ROUTE_CORES` (6), because the timer's slacks varied between runs at six threads. In release 1.0, before that change, the partition took 2 hours 21 minutes in a fresh clone, the ECO 29 minutes after it, and a sign-off run of a partition 43 to 45 minutes at 4 threads. The chip builds in about 10 minutes, and its sign-off run took 57 to 64 minutes on one core with up to 22 GB, so `make signoff` lets only one chip run at a time.
