@@ -6,7 +6,7 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 The frozen design is the partition and chip that `make` builds from this repository, and the production revision subtracts a per-channel black-level offset from the small-pixel sample as an ECO on the frozen routed database (`make eco`), with sign-off configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. The picture shows the partition of release 1.0.
 
-**Release 1.0 is not signed off.** One `make signoff` in a fresh clone of commit `23274df` (`runs/release-1.0.rst`) rebuilt all four levels and ran `signoff run --release` on each. No level gives SIGNOFF PASS. Both partitions fail one slew pin, `u_ratio_correct/u_rg1/u_macro/A_DIN[42]` at 0.659 ns against 0.595 ns at the slow corner, and the `record` check, since their figures differ from those recorded for the sixth route. The chips fail `levels`, because their partitions failed, and `record`. The ECO chip also fails the one `[frozen]` item that the command cannot judge (see Open). Every other check passes at every level, and so do the own scripts. The release did not rebuild the sixth route, because the timer gave other hold slacks at six threads under load, and in its layout the drive round left one moved buffer too weak. The flow has been changed for both causes since (see Open), and that flow has not yet been run to sign-off. Earlier, outside a release, the sixth route gave SIGNOFF PASS at both frozen levels and the second ECO route at the ECO partition (`runs/sixth-route.rst`, `runs/eco-second-route.rst`).
+**Release 1.0 is not signed off.** One `make signoff` in a fresh clone of commit `23274df` (`runs/release-1.0.rst`) rebuilt all four levels and ran `signoff run --release` on each. No level gives SIGNOFF PASS. Both partitions fail one slew pin, `u_ratio_correct/u_rg1/u_macro/A_DIN[42]` at 0.659 ns against 0.595 ns at the slow corner, and the `record` check, since their figures differ from those recorded for the sixth route. The chips fail `levels`, because their partitions failed, and `record`. The ECO chip also fails `[frozen]` and the goal `cells_added` that takes its figure from it, where the command cannot compare the ECO chip's database with the frozen chip's (see Open). Every other check passes at every level, and so do the own scripts. The release did not rebuild the sixth route, because the timer gave other hold slacks at six threads under load, and in its layout the drive round left one moved buffer too weak. The flow has been changed for both causes since (see Open), and that flow has not yet been run to sign-off. Earlier, outside a release, the sixth route gave SIGNOFF PASS at both frozen levels and the second ECO route at the ECO partition (`runs/sixth-route.rst`, `runs/eco-second-route.rst`).
 
 ## Targets and measured results
 
