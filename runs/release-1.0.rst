@@ -195,4 +195,4 @@ What failed or went unchecked
 Changes after the release
 -------------------------
 
-Two changes to the partition flow answer the two causes. From the resize on, every stage runs on one thread, except the detailed router, which keeps six, and a second drive round judges the extracted routing of the first. Neither has been run to sign-off. A build from the same clock-tree input with the hold stage alone on one thread was repeatable over two runs (503 endpoints found, 63 buffers). With this flow every level must be built again and signed off with ``--record`` before the next release, since the rows in ``runs/signoff.csv`` belong to the sixth route.
+Two changes to the partition flow answer the two causes. From the resize on, every stage runs on one thread, except the detailed router, which keeps six, and a second drive round judges the extracted routing of the first. The ECO stage's timing and repair run on one thread as well. None of this has been run to sign-off. A build from the same clock-tree input with the hold stage alone on one thread was repeatable over two runs (503 endpoints found, 63 buffers). A build of the new flow from the sixth route's stitched placement then reached the drive rounds before it was stopped: the first hold session found 23 endpoints and inserted 22 buffers, global routing ended with 0 overflow and detailed routing with 0 violations, and the first drive round sized 62 drivers, after which the second sized 5 more on the first round's routing. The ECO stage with one-thread timing, run on the sixth route's database, reads 1.452 ns of setup and 0.228 ns of hold on the level_small path, as in the second ECO route. With this flow every level must be built again and signed off with ``--record`` before the next release, since the rows in ``runs/signoff.csv`` belong to the sixth route.

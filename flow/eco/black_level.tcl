@@ -197,7 +197,9 @@ foreach fill [$block getFills] {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set drc_report $::env(CORE_BUILD_DIR)/6_eco_drc.rpt
 set route_options [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+set_thread_count $stage_threads
 detailed_route {*}$route_options
+set_thread_count 1
 
 # ANTENNAS
 # Jumpers alone (repair_antennas -jumper_only) left all 13 violations of the
@@ -208,7 +210,9 @@ while { [check_antennas] > 0 && $rounds < 3 } {
   repair_antennas -ratio_margin 10
   filler_placement $row_fill
   check_placement
+  set_thread_count $stage_threads
   detailed_route {*}$route_options
+  set_thread_count 1
   incr rounds
 }
 
@@ -297,7 +301,9 @@ for { set round 0 } { $round < 2 } { incr round } {
   global_route -end_incremental
   filler_placement $row_fill
   check_placement
+  set_thread_count $stage_threads
   detailed_route {*}$route_options
+  set_thread_count 1
 }
 set margin_left 0
 dict for {name net} [changed_nets] {

@@ -3,6 +3,12 @@ read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# THREADS
+# As in the partition's stages, timing and repair run on one thread and only
+# the router takes the stage's count.
+set stage_threads [thread_count]
+set_thread_count 1
+
 # LIBRARIES
 define_corners slow fast
 foreach library $::env(SLOW_LIB_FILES) {
