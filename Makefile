@@ -113,13 +113,29 @@ repair: route
 
 # Drivers sized up on the extracted routing where the ECO's repeaters are too
 # weak. Legalization moves cells beside the sized drivers and their nets are
-# routed again, so a second round judges the new routing.
+# routed again, so each round judges the routing of the one before, until a
+# round finds nothing to size (it then writes no database) or four have run.
+# On the sixth route a single round left RG1's A_DIN[51] at 0.514 ns on the
+# flow's extraction, above the round's own target of 0.446 ns, and sign-off
+# read 0.570 ns there.
 CORE_DRIVE_ROUND = $(ROUTE_ORFS) run ECO_INPUT=$(1) \
   RUN_SCRIPT=$(abspath flow/core/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract_$(3) && \
   $(ROUTE_ORFS) run ECO_INPUT=$(1) ECO_OUTPUT=$(2) \
   RUN_SCRIPT=$(abspath flow/core/drive.tcl) RUN_LOG_NAME_STEM=5_4_drive_$(3)
-CORE_DRIVE = $(call CORE_DRIVE_ROUND,5_3_eco.odb,5_4_drive_1.odb,1) && \
-  $(call CORE_DRIVE_ROUND,5_4_drive_1.odb,5_4_drive.odb,2)
+CORE_DRIVE_ROUNDS = 4
+CORE_DRIVE = ( input=5_3_eco.odb; round=1; \
+  while true; do \
+    rm -f $(CORE_BUILD)/5_4_drive_$$round.odb $(CORE_BUILD)/5_4_drive_$$round.sized; \
+    $(call CORE_DRIVE_ROUND,$$input,5_4_drive_$$round.odb,$$round) || exit 1; \
+    sized=$$(cat $(CORE_BUILD)/5_4_drive_$$round.sized) || exit 1; \
+    echo "drive: round $$round sized $$sized drivers"; \
+    if [ -f $(CORE_BUILD)/5_4_drive_$$round.odb ]; then input=5_4_drive_$$round.odb; fi; \
+    if [ "$$sized" -eq 0 ]; then break; fi; \
+    if [ $$round -ge $(CORE_DRIVE_ROUNDS) ]; then \
+      echo "drive: round $$round still sized drivers, and no further round runs"; break; fi; \
+    round=$$((round + 1)); \
+  done; \
+  cp $(CORE_BUILD)/$$input $(CORE_BUILD)/5_4_drive.odb )
 
 drive: repair
 	$(call content_stage,drive,$(CORE_BUILD)/5_3_eco.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/drive.tcl constraints/flambeau_core/func.sdc $(CORE_CONFIG),$(CORE_BUILD)/5_4_drive.odb,$(CORE_DRIVE))

@@ -845,7 +845,7 @@ The rows are filled with decap cells (sg13g2_decap_8, then sg13g2_decap_4) and t
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline is fixed at RTL freeze from the synthesized netlist at seven motion columns. At the floorplan the netlist holds 611,003 um2 of standard cells (ABC buffers removed) and 1,323,418 um2 of macros, 1,934,421 um2 in all. At 53% that needs 3,649,851 um2 of core, a side of 1,910.46 um, which is above the 1,900 um minimum. The side is rounded up to the 30.24 um step on which the rows (3.78 um) and sites (0.48 um) meet, so the core is 64 steps or 1,935.36 um and starts at 51.6%. One step of ring margin on each side gives a partition of 1,995.84 um. The chip die is 2 x (140 + 180 + 60) um of seal ring and bond pad, pad cell and channel plus the partition, 2,755.84 um, rounded up to 2,760 um.
+The outline is fixed at RTL freeze from the synthesized netlist at seven motion columns. At the floorplan the netlist holds 611,003 um2 of standard cells (ABC buffers removed) and 1,323,418 um2 of macros, 1,934,421 um2 in all. At 53% that needs 3,649,851 um2 of core, a side of 1,910.46 um, which is above the 1,900 um minimum. The side is rounded up to the 30.24 um step on which the rows (3.78 um) and sites (0.48 um) meet, so the core is 64 steps or 1,935.36 um and starts at 51.6%. One step of ring margin on each side gives a partition of 1,995.84 um. The chip die is 2 x (140 + 180 + 60) um of seal ring and bond pad, pad cell and channel plus the partition, 2,755.84 um, rounded up to 2,760 um. The chip's core area is the extent of its antenna diode rows and the partition, 321.60 to 2,438.40 um across and 374.52 to 2,385.48 um up, since rows are made only where the diodes go and a DEF, which holds no core area statement, gives a reader the extent of its rows as the core.
 
 Clocking
 --------
@@ -860,7 +860,7 @@ Hold is repaired after the trees in each mode and at each corner in a session of
 
 Setup repair after global routing keeps every buffer, since removing them took out hold buffers of the test modes, which that session does not time. After detailed routing an ECO stage extracts the routed wires, repairs slew, capacitance, fanout and hold in mode func on both corners with those parasitics, repairs the hold of the test modes in a second round, and routes again only the nets that each round touched.
 
-The resizer has no wire parasitics for the nets that it makes in the ECO stage, so its repeaters on long routes came out as the smallest buffer. A drive round follows on the extracted routing. Each driver of a net whose slow-corner slew exceeds 75% of its limit is sized up one step at a time, and so is the driver of a flip-flop clock pin above 0.19 ns at the slow corner, which is about 0.12 ns at the typical corner where the clock slew limit of 0.15 ns applies. Other clock nets are left as built, so that the SRAM branch keeps its lead. The round sized 47 buffers from sg13g2_buf_1 to sg13g2_buf_2 and two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16, and left worst setup and hold where they were. Placing the design legally after the sizing moves cells beside the sized drivers, and their nets are routed again, so a net can end longer than the one that was judged. In release 1.0 one buffer into RG1's data input moved one row, its net rose from 39.4 fF to 65.8 fF, and the pin read 0.659 ns against 0.595 ns. A second drive round therefore judges the extracted routing of the first.
+The resizer has no wire parasitics for the nets that it makes in the ECO stage, so its repeaters on long routes came out as the smallest buffer. A drive round follows on the extracted routing. Each driver of a net whose slow-corner slew exceeds 75% of its limit is sized up one step at a time, and so is the driver of a flip-flop clock pin above 0.19 ns at the slow corner, which is about 0.12 ns at the typical corner where the clock slew limit of 0.15 ns applies. Other clock nets are left as built, so that the SRAM branch keeps its lead. The round sized 47 buffers from sg13g2_buf_1 to sg13g2_buf_2 and two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16, and left worst setup and hold where they were. Placing the design legally after the sizing moves cells beside the sized drivers, and their nets are routed again, so a net can end longer than the one that was judged. In release 1.0 one buffer into RG1's data input moved one row, its net rose from 39.4 fF to 65.8 fF, and the pin read 0.659 ns against 0.595 ns. Drive rounds therefore repeat, each on the extracted routing of the one before, until a round finds nothing to size; that round writes no database, and at most four run. On the flow's extraction the sixth route's single round had left RG1's A_DIN[51] at 0.514 ns against the round's target of 0.446 ns (sign-off read 0.570 ns, 11% more, from its slow-corner RC). In a trial from the sixth route's placement the first round sized 62 drivers, the second 5 and the third none, and the worst SRAM input then read 0.446 ns on the flow's extraction. The round's target is 75% of the limit, which with sign-off's 11% leaves about 17% of the limit in hand.
 
 Antennas
 --------

@@ -286,4 +286,25 @@ foreach side {west east north south} {
 }
 puts "Antenna diode rows: [llength [$block getRows]]"
 
+# CORE AREA TO THE ROWS
+# The core area above took the whole channel, while rows are made only where
+# the diodes go, so the north and south rows stop short of it. A DEF holds no
+# core area statement, and a reader of the chip's DEF takes the core from the
+# extent of its rows; the database and its own DEF then stated two cores. The
+# core is therefore set to the extent of the rows and the partition, which the
+# database and the DEF state alike. No cell stands in the channel outside the
+# rows, and the partition's utilization counts over the partition's own core.
+set core_box [list [$partition_box xMin] [$partition_box yMin] [$partition_box xMax] [$partition_box yMax]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set core_box [list \
+    [expr {min([lindex $core_box 0], [$box xMin])}] [expr {min([lindex $core_box 1], [$box yMin])}] \
+    [expr {max([lindex $core_box 2], [$box xMax])}] [expr {max([lindex $core_box 3], [$box yMax])}]]
+}
+$block setCoreArea [odb::new_Rect {*}$core_box]
+set core [$block getCoreArea]
+puts [format "Core area set to the rows: %.2f %.2f %.2f %.2f um" \
+  [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$core yMax]]]
+
 write_db $::env(CHIP_RESULTS)/1_floorplan.odb

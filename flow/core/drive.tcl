@@ -100,6 +100,20 @@ foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# ROUND RESULT
+# The rounds go on until one finds nothing to size: the count of drivers that
+# a round sized is written beside its database for the flow to read.
+proc write_sized { count } {
+  set channel [open $::env(CORE_BUILD_DIR)/[file rootname $::env(ECO_OUTPUT)].sized w]
+  puts $channel $count
+  close $channel
+}
+if { [llength [slow_drivers]] == 0 } {
+  puts "Drive: 0 drivers sized up; the routing meets every target and the database is not written again"
+  write_sized 0
+  exit
+}
+
 # SIZING
 # One step a pass, so that a driver ends at the smallest size that serves.
 remove_fillers
@@ -210,3 +224,4 @@ if { $unrouted > 0 } {
   file delete $::env(CORE_BUILD_DIR)/$::env(ECO_OUTPUT)
   error "$unrouted nets are not routed"
 }
+write_sized [dict size $sized]
