@@ -321,7 +321,7 @@ ci-early: ci-place
 # after a change that moves the figures.
 SIGNOFF_FLAGS ?= --release
 SIGNOFF_LOGS = build/signoff_logs
-.PHONY: signoff signoff-frozen signoff-eco-levels signoff-core signoff-chip signoff-scripts
+.PHONY: signoff signoff-frozen signoff-eco-levels signoff-core signoff-chip signoff-scripts compare-builds
 
 $(CORE_BUILD)/6_final.odb $(CORE_BUILD)/6_final.gds:
 	$(MAKE) --no-print-directory views
@@ -395,6 +395,16 @@ signoff-eco-levels:
 	  $(MAKE) --no-print-directory check-flat-timing $(ECO_SCRIPT_SETTINGS) || status=1; \
 	  for job in $$antenna $$early $$em; do wait $$job || status=1; done; \
 	  exit $$status
+
+# TWO BUILDS OF ONE COMMIT
+# Every stage database, GDS, netlist and SPEF of two build folders compared,
+# with each build's time per stage, for example COMPARE_B=../second/build.
+COMPARE_A ?= build
+COMPARE_B ?=
+COMPARE_OUT ?= build/compare
+compare-builds:
+	@test -n "$(COMPARE_B)" || { echo "compare-builds: COMPARE_B names no second build folder"; exit 1; }
+	python3 scripts/compare_builds.py $(COMPARE_A) $(COMPARE_B) $(COMPARE_OUT)
 
 # SINGLE RUNS
 # One level or one set of scripts at a time, each building what it needs.

@@ -132,12 +132,6 @@ modes = ["shift", "capture"]
 input_ns = [0.76, 11.26]
 output_ns = [1.47, 14.90]
 
-# DECKS
-# The kit's extra rules are left out, as a release of over 10,000 cells leaves
-# them out, and they take most of an hour here.
-[decks]
-extra_rules = false
-
 # POWER
 # Judged over the workload's active lines, which the bench prints, so that
 # vertical blanking does not dilute the SRAM and pixel-path activity.

@@ -22,3 +22,11 @@ figure = "cells_added"
 
 [[goal]]
 figure = "nets_rerouted"
+
+# DECKS
+# The kit's extra rules are left out, as a release of over 10,000 cells leaves
+# them out, and they take most of an hour here. The setting stands in this
+# file and not in the common part, so that flambeau_core_extra_drc.toml can
+# run them on the same partition.
+[decks]
+extra_rules = false
