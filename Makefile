@@ -418,13 +418,17 @@ signoff-chip: views
 signoff-scripts:
 	$(MAKE) --no-print-directory -k $(FROZEN_EARLY_SCRIPTS) check-electromigration check-flat-timing check-antenna
 
-.PHONY: signoff-core-eco signoff-chip-eco signoff-scripts-eco
+.PHONY: signoff-core-eco signoff-chip-eco signoff-scripts-eco check-flat-timing-eco
 
 signoff-core-eco: eco
 	signoff run signoff/flambeau_core_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-chip-eco: eco
 	signoff run signoff/flambeau_chip_eco.toml -j 2 $(SIGNOFF_FLAGS)
+
+# The ECO chip timed flat alone, for example with FLAT_LIBERTY=kit
+check-flat-timing-eco:
+	$(MAKE) --no-print-directory check-flat-timing $(ECO_SCRIPT_SETTINGS)
 
 signoff-scripts-eco:
 	$(MAKE) --no-print-directory -k $(FROZEN_EARLY_SCRIPTS) check-electromigration check-flat-timing check-antenna \
