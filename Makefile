@@ -109,7 +109,7 @@ CORE_ECO = $(call CORE_ECO_ROUND,func,5_2_route.odb,5_3_eco_func.odb) && \
   $(call CORE_ECO_ROUND,capture,5_3_eco_func.odb,5_3_eco.odb)
 
 repair: route
-	$(call content_stage,eco,$(CORE_BUILD)/5_2_route.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/eco.tcl $(wildcard constraints/flambeau_core/*.sdc) $(CORE_CONFIG),$(CORE_BUILD)/5_3_eco.odb,$(CORE_ECO))
+	$(call content_stage,eco,$(CORE_BUILD)/5_2_route.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/eco.tcl flow/core/hold_last.tcl $(wildcard constraints/flambeau_core/*.sdc) $(CORE_CONFIG),$(CORE_BUILD)/5_3_eco.odb,$(CORE_ECO))
 
 # Drivers sized up on the extracted routing where the ECO's repeaters are too
 # weak. Legalization moves cells beside the sized drivers and their nets are

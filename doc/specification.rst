@@ -858,9 +858,11 @@ The tree builder hangs a few registers on buffers of a higher level, beside leaf
 
 Hold is repaired after the trees in each mode and at each corner in a session of its own, as the sign-off timing reads them. With both corners loaded in one session the ports' reference clock took the slow corner's latency at the fast corner too, and hold at the pixel and ring inputs looked met when it was not. Every stage from the resize on runs on one thread, except the detailed router, which takes the stage's thread count. At six threads the timer's slacks on one database varied from run to run, so the hold stage of release 1.0 chose other endpoints than the sixth route's build had, and every later stage built a different layout.
 
-Setup repair after global routing keeps every buffer, since removing them took out hold buffers of the test modes, which that session does not time. After detailed routing an ECO stage extracts the routed wires, repairs slew, capacitance, fanout and hold in mode func on both corners with those parasitics, repairs the hold of the test modes in a second round, and routes again only the nets that each round touched.
+Setup repair after global routing keeps every buffer, since removing them took out hold buffers of the test modes, which that session does not time. After detailed routing an ECO stage extracts the routed wires, repairs slew, capacitance, fanout and hold in mode func on both corners with those parasitics, repairs the hold of the test modes in a second round, and routes again only the nets that each round touched. After the resizer's hold repair in each round, an endpoint that still misses hold gets delay cells (sg13g2_dlygate4sd3_1) in front of its own pin, one at a time, until its slack reaches the round's margin of 0.08 ns or four stand there, unless its setup slack in that mode is under 1 ns. In two builds of one commit the resizer had left the synchronizer input u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D at -0.216 ns in the capture round, where in the test modes the pixel clock's branch reaches the launching register 0.95 ns before the core clock's branch reaches the synchronizer. On that round's database two delay cells gave +0.238 ns.
 
 The resizer has no wire parasitics for the nets that it makes in the ECO stage, so its repeaters on long routes came out as the smallest buffer. A drive round follows on the extracted routing. Each driver of a net whose slow-corner slew exceeds 75% of its limit is sized up one step at a time, and so is the driver of a flip-flop clock pin above 0.19 ns at the slow corner, which is about 0.12 ns at the typical corner where the clock slew limit of 0.15 ns applies. Other clock nets are left as built, so that the SRAM branch keeps its lead. The round sized 47 buffers from sg13g2_buf_1 to sg13g2_buf_2 and two far-load clock buffers from sg13g2_buf_8 to sg13g2_buf_16, and left worst setup and hold where they were. Placing the design legally after the sizing moves cells beside the sized drivers, and their nets are routed again, so a net can end longer than the one that was judged. In release 1.0 one buffer into RG1's data input moved one row, its net rose from 39.4 fF to 65.8 fF, and the pin read 0.659 ns against 0.595 ns. Drive rounds therefore repeat, each on the extracted routing of the one before, until a round finds nothing to size; that round writes no database, and at most four run. On the flow's extraction the sixth route's single round had left RG1's A_DIN[51] at 0.514 ns against the round's target of 0.446 ns (sign-off read 0.570 ns, 11% more, from its slow-corner RC). In a trial from the sixth route's placement the first round sized 62 drivers, the second 5 and the third none, and the worst SRAM input then read 0.446 ns on the flow's extraction. The round's target is 75% of the limit, which with sign-off's 11% leaves about 17% of the limit in hand.
+
+Each stage runs at a thread count fixed in the Makefile, because the placer, the tree builder and the detailed router repeat their results only at a fixed count. Synthesis, scan insertion, the floorplan, placement, scan stitching and the resize run at 8 threads (``NUM_CORES``), the trees, hold, global and detailed routing, the repair rounds, the drive rounds, the antenna stage and the final stage at 6 (``ROUTE_CORES``), the timing views at 8, the ECO stages at 8, and the chip's stages at 4. Inside every stage from the resize on, timing and repair run on one thread and only the detailed router takes the stage's count: at six threads the timer's slacks on one database varied between runs under load, so the hold stage of release 1.0 inserted other buffers than an earlier build of the same commit, and every later stage differed. Two builds of one commit side by side, each from a fresh clone, are compared stage by stage with ``make compare-builds`` (``runs/repeatable-build.rst``).
 
 Antennas
 --------

@@ -68,6 +68,7 @@ if { $mode == "func" } {
   repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin 0.08 -max_buffer_percent 5
+source $::env(CORE_ROOT)/flow/core/hold_last.tcl
 detailed_placement
 check_placement -verbose
 
