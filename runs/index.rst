@@ -146,5 +146,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (all four levels); strict antenna deck 0 on both chips
      - 42,342 (frozen), 42,571 (ECO)
      - release-1.0.rst
+   * - twin builds: two fresh clones side by side, clone A with ``make signoff SIGNOFF_FLAGS=--record``
+     - 47cfec6
+     - GDS of both revisions in both clones, all 64 stage files equal; ``signoff run --record`` on all four levels in clone A; no level passes (test-mode hold at one synchronizer input)
+     - +0.028 (partition), +0.024 (ECO partition), +0.514 (chip, pixel input)
+     - 0.00
+     - -0.164 (shift and capture, slow)
+     - 0 (global route)
+     - 0 router, 0 sign-off; extra rules 0 inside the partition
+     - 42,484 (frozen), 42,711 (ECO)
+     - repeatable-build.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

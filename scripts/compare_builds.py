@@ -12,7 +12,7 @@ compared as they are, and SPEF files without their header lines (*DATE,
 *PROGRAM, *VERSION, *VENDOR, *DESIGN_FLOW), which hold times and versions.
 
 The table goes to OUT_DIR/compare.txt and to standard output, with each
-build's wall time per stage from the flow's logs. The script fails when any
+build's wall time per stage from the times its logs were last written. The script fails when any
 file differs, is missing from one build or can not be read.
 """
 import concurrent.futures
@@ -89,37 +89,25 @@ def compare(build_a, build_b, out_dir, relative):
     return relative, "file", sha256(path_a)[:16], sha256(path_b)[:16]
 
 
-ELAPSED = re.compile(r"Elapsed time: (?:(\d+):)?(\d+):(\d+(?:\.\d+)?)\[h:\]min:sec")
-
-
 def stage_times(build):
-    """Wall time of each logged flow run, in seconds."""
+    """Wall time of each logged stage, in seconds.
+
+    A stage's time is the last change of its log after that of the log before
+    it in the same folder, since the flow's own stages ('make run') print no
+    elapsed time. Stages of one folder run one after the other; the first of a
+    folder has no time.
+    """
     times = {}
-    for level in ["flambeau_core", "eco/flambeau_core"]:
-        logs = os.path.join(build, level, "orfs/logs/ihp-sg13g2/flambeau_core/base")
-        if not os.path.isdir(logs):
-            continue
-        for name in sorted(os.listdir(logs)):
-            if not name.endswith(".log"):
-                continue
-            total = 0.0
-            with open(os.path.join(logs, name), errors="replace") as handle:
-                for line in handle:
-                    match = ELAPSED.search(line)
-                    if match:
-                        hours = int(match.group(1) or 0)
-                        total += hours * 3600 + int(match.group(2)) * 60 + float(match.group(3))
-            times[f"{level}/{name[:-4]}"] = total
-    # The chip's stages log through OpenROAD's -log, which gives no elapsed
-    # time: a stage's time is its log's last change after the previous one's.
-    for level in ["flambeau_chip", "eco/flambeau_chip"]:
-        folder = os.path.join(build, level)
+    folders = [(level, os.path.join(build, level, "orfs/logs/ihp-sg13g2/flambeau_core/base"))
+               for level in ["flambeau_core", "eco/flambeau_core"]]
+    folders += [(level, os.path.join(build, level)) for level in ["flambeau_chip", "eco/flambeau_chip"]]
+    for level, folder in folders:
         if not os.path.isdir(folder):
             continue
         logs = sorted((os.path.getmtime(os.path.join(folder, name)), name)
                       for name in os.listdir(folder) if name.endswith(".log"))
         for (before, _), (after, name) in zip(logs, logs[1:]):
-            times[f"{level}/{name[:-4]} (file times)"] = after - before
+            times[f"{level}/{name[:-4]}"] = after - before
     return times
 
 
@@ -159,7 +147,8 @@ def main():
     times_a = stage_times(build_a)
     times_b = stage_times(build_b)
     lines.append("")
-    lines.append(f"{'stage':60} {'build A s':>10} {'build B s':>10}")
+    header = "stage (seconds after the folder's previous log)"
+    lines.append(f"{header:60} {'build A':>10} {'build B':>10}")
     for stage in sorted(set(times_a) | set(times_b)):
         a = times_a.get(stage)
         b = times_b.get(stage)

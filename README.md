@@ -8,6 +8,8 @@ The frozen design is the partition and chip that `make` builds from this reposit
 
 **Release 1.0 is not signed off.** One `make signoff` in a fresh clone of commit `23274df` (`runs/release-1.0.rst`) rebuilt all four levels and ran `signoff run --release` on each. No level gives SIGNOFF PASS. Both partitions fail one slew pin, `u_ratio_correct/u_rg1/u_macro/A_DIN[42]` at 0.659 ns against 0.595 ns at the slow corner, and the `record` check, since their figures differ from those recorded for the sixth route. The chips fail `levels`, because their partitions failed, and `record`. The ECO chip also fails `[frozen]` and the goal `cells_added` that takes its figure from it, where the command cannot compare the ECO chip's database with the frozen chip's (see Open). Every other check passes at every level, and so do the own scripts. The release did not rebuild the sixth route, because the timer gave other hold slacks at six threads under load, and in its layout the drive round left one moved buffer too weak. The flow has been changed for both causes since (see Open), and that flow has not yet been run to sign-off. Earlier, outside a release, the sixth route gave SIGNOFF PASS at both frozen levels and the second ECO route at the ECO partition (`runs/sixth-route.rst`, `runs/eco-second-route.rst`).
 
+**Since release 1.0** two fresh clones of commit `47cfec6` built all four levels side by side, and every stage agrees: 64 databases (compared as DEF), GDS files, netlists and SPEF files are equal (`runs/repeatable-build.rst`, `make compare-builds`). On that build the worst SRAM input slew is 0.507 ns at the slow corner, 85% of its limit, the ECO chip's `[frozen]` check passes all seven items, and the kit's extra DRC rules find no marker inside the partition. Both partitions miss hold in the test modes by 0.164 ns at one synchronizer input, `u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D`, where the resizer's hold repair inserted nothing, so no level of that build is signed off either. The repair rounds now put delay cells in front of such a pin (commit `e0950a0`). That changes the layout from the repair stage on, and the changed flow has not yet been run to sign-off; the figures in `runs/signoff.csv` are those of the twin build, and release 1.1 waits for the changed flow to be recorded.
+
 ## Targets and measured results
 
 Every figure comes from release 1.0, from `signoff run --release` on each level and from the project's own scripts on the same build, at commit `23274df`. `signoff` times mode func at the slow, typical and fast corners, and the test modes shift and capture at the slow and fast corners.
@@ -50,17 +52,20 @@ Closed:
 - The black-level ECO (`runs/eco.rst`, `runs/eco-second-route.rst`): patches in `eco/` for the RTL, the model and the bench's cases, and `make eco` from the patched copy to the ECO partition's GDS and views and the chip around it. The spare pool could not meet the slew and setup limits, so the patch is 94 gates and 127 buffers of new cells and 7 diodes, an all-layer ECO.
 - `make signoff` rebuilds all four levels from a clean clone, runs `signoff run --release` on each and the own scripts on the frozen and the ECO levels, and ends with `make handoff`, which gathers the GDS, LEF, Liberty, netlists, SPEF, SDC, ECO databases, pad list and integration notes of both revisions into `build/handoff/` with a manifest of checksums and sizes. Release 1.0 ran it in 4 hours 36 minutes.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, the antenna deck with a diode counted only on the layers that join it, the build times in blanking, the ECO chip against the frozen chip, and the floorplan and spare-cell check in CI. All pass on both revisions of release 1.0.
+- A repeatable build: two fresh clones of one commit give equal DEF for every stage database, equal GDS geometry, netlists and SPEF bodies through both chips (`make compare-builds COMPARE_B=...`, seen to fail on two builds whose hold stages differ; `runs/repeatable-build.rst`). The specification's flow section gives each stage's thread count and why.
 
 Open (`signoff/pending` and below):
-- The slew at RG1's A_DIN[42] in both partitions of release 1.0 (0.659 ns, limit 0.595 ns), so neither partition nor chip is signed off. The drive round sized up 57 drivers and placed the design legally again, which moved the pin's driver, an `sg13g2_buf_1`, one row. Its net was routed again and rose from 39.4 fF to 65.8 fF, and the round did not judge it again. The flow now runs a second drive round on the extracted routing of the first.
-- The layout that `make` builds is not repeatable. At six threads the timer gave other hold slacks on the same database under load, so the hold stage of release 1.0 inserted 56 buffers where the sixth route's build had inserted 40, and every later stage differed. Every stage from the resize on now runs on one thread, except the detailed router. With this flow the partition, the ECO and all four sign-off runs must be made again, first with `--record`, since the release compares its figures with those in `runs/signoff.csv` (the `record` check failed at every level of release 1.0 for that reason).
-- The `[frozen]` check of `flambeau_chip_eco` fails one of its seven items. The chip's database around the ECO partition is byte for byte the frozen chip's, and the check takes no start equal to the final layout, so its start is the frozen chip's DEF. A DEF holds no core area, and the check takes the start's core from the rows and the final's from the database, so the item `outline` compares one layout read two ways. It stands in `signoff/pending` as a fault of the command, and `make check-eco-chip` stands in for it by finding the ECO chip's database and both netlists equal to the frozen chip's. Ports, netlist, pins, pin order, placement and base layers pass with 0 changes, and the goal `cells_added` reads 0 (`runs/eco-second-route.rst`). Release 1.0 ran the configuration of commit `23274df`, in which this check stops and the goal has no figure.
+- Hold in the test modes at `u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D` on the twin build of `47cfec6`: -0.164 ns in shift and capture at the slow corner, -0.142 ns at typical, -0.158 ns at fast, and -0.157 ns in the ECO partition. In the test modes both registers run on clk_test, and the pixel clock's branch reaches the launching register 0.95 ns before the core clock's branch reaches the synchronizer. The resizer's hold repair in the capture round inserted and removed buffers for 560 iterations and left the pin at -0.216 ns on the flow's extraction. An endpoint that still misses hold after the resizer now gets delay cells in front of its own pin (`flow/core/hold_last.tcl`); on that round's database two cells gave +0.238 ns. Not yet run to sign-off.
+- The strict antenna deck (`make check-antenna`, a diode counted only on the layers that join it) fails on both chips of the twin build with 10 markers, all on the two gate polygons of one pin, `_43557_/S` (`sg13g2_mux2_1`) on net `net12261`: cumulative ratio 200.63 against 200, almost all on Metal3. OpenROAD's `check_antennas` reads 36.91 on the same pin, so no antenna round saw it, and why the two differ has not been found. Release 1.0 had no marker.
+- The rows of `runs/signoff.csv` are the twin build's, written by `signoff run --record` on all four levels. The hold repair above changes the layout, so they are to be recorded again on the changed flow before release 1.1.
+- Release 1.0 failed at every level (slew at RG1's A_DIN[42], `record`, the chips' `levels`, the ECO chip's `[frozen]`). On the twin build the slew passes with 14.8% margin, since the drive rounds now repeat until one finds nothing to size (62, 5 and 0 drivers); `[frozen]` passes all seven items, since the chip's core area now equals the extent of its rows; and the build repeats exactly, since timing and repair run on one thread from the resize on. None of this is signed off until a release passes.
 
 Weaknesses seen but not failing:
-- The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing FLAT_LIBERTY=kit`), the second ECO route's chip reads -0.156 ns of func slow setup at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D`, and hold of +0.036 ns at func fast and +0.010 ns in the test modes (`runs/eco-second-route.rst`). This was not run on release 1.0.
-- The chip takes a partition whose DRC passed as a black box, and the partition's own run leaves the kit's extra rules out, as the command's release bars do for a design of over 10,000 cells. The extra rules have not been run inside the partition in any finished run.
+- The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing FLAT_LIBERTY=kit`), the second ECO route's chip reads -0.156 ns of func slow setup at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D`, and hold of +0.036 ns at func fast and +0.010 ns in the test modes (`runs/eco-second-route.rst`). This was not run on release 1.0. On the twin build's ECO chip it reads -0.276 ns of func slow setup at `u_core/u_tone_map/u_tc3/u_macro/A_DIN[29]`, besides the test-mode hold miss (`runs/repeatable-build.rst`).
+- The chip takes a partition whose DRC passed as a black box, and the partition's own run leaves the kit's extra rules out, as the command's release bars do for a design of over 10,000 cells. A run of its own with the extra rules (`signoff/flambeau_core_extra_drc.toml`, `--only drc`) found no marker in the twin build's partition (`runs/repeatable-build.rst`); it has not been run on the layout of the changed hold repair.
+- Setup at func slow in the twin build's partition is +0.028 ns, against +0.060 ns in release 1.0, on the same flow up to the repair stage.
 - The SRAM clock pins lead the registers on their paths by 1.34 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
-- The worst hold in the partition is +0.048 ns, and +0.041 ns after the ECO.
+- The worst hold in the partition of release 1.0 is +0.048 ns, and +0.041 ns after the ECO. In func mode the twin build's is +0.070 ns at the fast corner.
 - The ECO left the spare pool unused. Its cells sit in the north channel while the black-level registers were placed in the river, 576 um and more away, so a later change there also needs new cells.
 - In the test modes the falling edge of pix_out_clk, which the tester reads like data, meets its strobe by only 0.944 ns through the partition's views and 0.693 ns in flat timing on the frozen chip of release 1.0, of the 40 ns test period at the slow corner, since the pad takes 4.1 ns into the board's 10 pF (`runs/test-mode-views.rst`).
 
@@ -86,6 +91,7 @@ The project needs the installed tools: `signoff` (the project's sign-off), OpenR
 | `make eco` | the patched copy, the ECO partition to GDS and views, and the chip around it, in `build/eco/` |
 | `make signoff` | both levels and both ECO levels from the checkout to GDS, `signoff run --release` on each (`SIGNOFF_FLAGS` overrides the flag), the project's own scripts on the frozen and the ECO levels, and the hand-off folder; the frozen levels and the ECO run in two branches side by side, with logs in `build/signoff_logs/` |
 | `make handoff` | the hand-off items of both revisions in `build/handoff/`, with `MANIFEST` |
-| `make scan-shift`, `check-reset`, `check-utilization`, `check-electromigration`, `check-clock-skew`, `check-flat-timing`, `check-pad-list`, `check-antenna`, `check-build-lines`, `check-eco-chip` | the own scripts one by one (`FLAT_LIBERTY=kit` times flat with the kit's later Liberty) |
+| `make compare-builds COMPARE_B=DIR` | every stage of `build/` and of a second build folder of the same commit compared, with each build's time per stage |
+| `make scan-shift`, `check-reset`, `check-utilization`, `check-electromigration`, `check-clock-skew`, `check-flat-timing`, `check-pad-list`, `check-antenna`, `check-build-lines`, `check-eco-chip`, `check-flat-timing-eco` | the own scripts one by one (`FLAT_LIBERTY=kit` times flat with the kit's later Liberty) |
 
 Each stage is rerun when the content of its inputs changes. `build/` may be a link to a cache folder. The stages up to the scan stitching run at `NUM_CORES` (8) threads. From the resize on every stage runs on one thread except the detailed router, which takes `ROUTE_CORES` (6), because the timer's slacks varied between runs at six threads. In release 1.0, before that change, the partition took 2 hours 21 minutes in a fresh clone, the ECO 29 minutes after it, and a sign-off run of a partition 43 to 45 minutes at 4 threads. The chip builds in about 10 minutes, and its sign-off run took 57 to 64 minutes on one core with up to 22 GB, so `make signoff` lets only one chip run at a time.
