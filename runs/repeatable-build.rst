@@ -259,7 +259,7 @@ From the run's frozen branch::
 
 The ECO branch printed the same lines for the ECO revision: scan shift (``SCAN SHIFT PASS: 12 chains, 1137 cycles``), reset, utilization, pad list on the ECO chip, SRAM lead 1.366 ns at slow and 0.583 ns at fast, build lines 5.55 and 2.61, electromigration (worst ratio 0.346, VSS Metal1), ``check-eco-chip`` (the ECO chip's database and netlists equal the frozen chip's), flat timing failing on the same pin (shift and capture hold -0.114 ns at slow, -0.148 ns at fast; func setup +0.067 ns, func hold +0.072 ns at fast) and the strict antenna deck failing on the same pin.
 
-Scan shift, reset, utilization, pad list, clock skew at the port registers (every group within its limit), build lines and electromigration pass. Flat timing fails on the same hold miss (4 of 17 sessions). The strict antenna deck, which counts a diode only on the layers that join it, fails on the frozen chip's GDS, where release 1.0 had no marker. All ten markers are the two gate polygons of one pin, ``_43557_/S`` (an ``sg13g2_mux2_1`` at 1,158.72 um, 589.68 um in the partition) on net ``net12261``: the deck reads a cumulative ratio of 200.63 against 200 with no diode, almost all of it Metal3 (198.30). OpenROAD's ``check_antennas`` on the same database reads the pin at 8.41 on Metal2 and 36.91 cumulative on Metal3, against the LEF gate area of 0.4069 um2, so no antenna round saw it. Why the two readings of Metal3 differ by a factor of five has not been found. The pin is not one of the SRAM inputs that the macro antenna stage judges. This is open.
+Scan shift, reset, utilization, pad list, clock skew at the port registers (every group within its limit), build lines and electromigration pass. Flat timing fails on the same hold miss (4 of 17 sessions). The strict antenna deck, which counts a diode only on the layers that join it, fails on the frozen chip's GDS, where release 1.0 had no marker. All ten markers are the two gate polygons of one pin, ``_43557_/S`` (an ``sg13g2_mux2_1`` at 1,158.72 um, 589.68 um in the partition) on net ``net12261``: the deck reads a cumulative ratio of 200.63 against 200 with no diode, almost all of it Metal3 (198.30). OpenROAD's ``check_antennas`` on the same database reads the pin at 8.41 on Metal2 and 36.91 cumulative on Metal3, against the LEF gate area of 0.4069 um2, so no antenna round saw it. Why the two readings of Metal3 differ by a factor of five has not been found. The pin is not one of the SRAM inputs that the macro antenna stage judges. The net's route explains the metal: from its driver ``place12262`` (``sg13g2_buf_2`` at y = 816 um) to its loads 225 um south, the router took Metal5 194 um west, Metal4 228 um down and a 189 um Metal3 segment back east at y = 593.04 um into the pin's Metal2, so at the Metal3 step the segment hangs on the loads with no diffusion, whose only join to the driver is on Metal4 and above. The same ten markers appear on clone B's partition rebuilt with the hold repair (the deck run on its ``6_final.gds`` alone), so the fault is in the flow and not in one build. This is open, and blocks a release.
 
 The kit's Liberty 0.1.4
 -----------------------
@@ -286,5 +286,5 @@ Both clones were brought to commit ``e0950a0``, which adds the last hold step to
     Hold last step: u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D -0.216 ns to 0.238 ns with 2 delay cells
     Hold last step: 2 delay cells
 
-and in its func round ``Hold last step: 0 endpoints below 0 ns after repair_timing``. The comparison of the two rebuilt clones, the sign-off of the changed layout with ``--record``, the extra DRC rules on it and the antenna marker above are the next runs; none of them has finished in this record.
+and in its func round ``Hold last step: 0 endpoints below 0 ns after repair_timing``. Its drive rounds sized 63, 5 and 0 drivers. Timed in mode capture on its final partition with the flow's own nominal extraction (an estimate; sign-off scales the capacitance by 1.12 and 0.88), the synchronizer input reads +1.070 ns at the slow corner and +0.380 ns at the fast corner, and the worst hold in the mode +0.068 ns. The comparison of the two rebuilt clones, the sign-off of the changed layout with ``--record``, the extra DRC rules on it and the antenna marker above are the next runs; none of them has finished in this record.
 

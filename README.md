@@ -56,7 +56,7 @@ Closed:
 
 Open (`signoff/pending` and below):
 - Hold in the test modes at `u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D` on the twin build of `47cfec6`: -0.164 ns in shift and capture at the slow corner, -0.142 ns at typical, -0.158 ns at fast, and -0.157 ns in the ECO partition. In the test modes both registers run on clk_test, and the pixel clock's branch reaches the launching register 0.95 ns before the core clock's branch reaches the synchronizer. The resizer's hold repair in the capture round inserted and removed buffers for 560 iterations and left the pin at -0.216 ns on the flow's extraction. An endpoint that still misses hold after the resizer now gets delay cells in front of its own pin (`flow/core/hold_last.tcl`); on that round's database two cells gave +0.238 ns. Not yet run to sign-off.
-- The strict antenna deck (`make check-antenna`, a diode counted only on the layers that join it) fails on both chips of the twin build with 10 markers, all on the two gate polygons of one pin, `_43557_/S` (`sg13g2_mux2_1`) on net `net12261`: cumulative ratio 200.63 against 200, almost all on Metal3. OpenROAD's `check_antennas` reads 36.91 on the same pin, so no antenna round saw it, and why the two differ has not been found. Release 1.0 had no marker.
+- The strict antenna deck (`make check-antenna`, a diode counted only on the layers that join it) fails on both chips of the twin build with 10 markers, all on the two gate polygons of one pin, `_43557_/S` (`sg13g2_mux2_1`) on net `net12261`: cumulative ratio 200.63 against 200, almost all on Metal3. OpenROAD's `check_antennas` reads 36.91 on the same pin, so no antenna round saw it, and why the two differ has not been found. The route runs a 189 um Metal3 segment into the pin that joins the driver only on Metal4 and above. The markers recur on the partition rebuilt with the hold repair, so this blocks a release. Release 1.0 had no marker.
 - The rows of `runs/signoff.csv` are the twin build's, written by `signoff run --record` on all four levels. The hold repair above changes the layout, so they are to be recorded again on the changed flow before release 1.1.
 - Release 1.0 failed at every level (slew at RG1's A_DIN[42], `record`, the chips' `levels`, the ECO chip's `[frozen]`). On the twin build the slew passes with 14.8% margin, since the drive rounds now repeat until one finds nothing to size (62, 5 and 0 drivers); `[frozen]` passes all seven items, since the chip's core area now equals the extent of its rows; and the build repeats exactly, since timing and repair run on one thread from the resize on. None of this is signed off until a release passes.
 
