@@ -141,12 +141,13 @@ drive: repair
 	$(call content_stage,drive,$(CORE_BUILD)/5_3_eco.odb flow/core/open.tcl flow/core/eco_extract.tcl flow/core/drive.tcl constraints/flambeau_core/func.sdc $(CORE_CONFIG),$(CORE_BUILD)/5_4_drive.odb,$(CORE_DRIVE))
 
 # Diodes beside the SRAM inputs whose routed metal and the macro's own ratio
-# together pass the kit's antenna limit
-CORE_MACRO_ANTENNA = $(ROUTE_ORFS) run ECO_INPUT=5_4_drive.odb ECO_OUTPUT=5_5_antenna.odb \
-  RUN_SCRIPT=$(abspath flow/core/macro_antenna.tcl) RUN_LOG_NAME_STEM=5_5_antenna
+# together come near the kit's antenna limit, and beside every other gate
+# above 90% of it
+CORE_ANTENNA = $(ROUTE_ORFS) run ECO_INPUT=5_4_drive.odb ECO_OUTPUT=5_5_antenna.odb \
+  RUN_SCRIPT=$(abspath flow/core/antenna.tcl) RUN_LOG_NAME_STEM=5_5_antenna
 
 antenna: drive
-	$(call content_stage,antenna,$(CORE_BUILD)/5_4_drive.odb flow/core/open.tcl flow/core/macro_antenna.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_5_antenna.odb,$(CORE_MACRO_ANTENNA))
+	$(call content_stage,antenna,$(CORE_BUILD)/5_4_drive.odb flow/core/open.tcl flow/core/antenna.tcl $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/5_5_antenna.odb,$(CORE_ANTENNA))
 
 final: antenna
 	$(call content_stage,final,$(CORE_BUILD)/5_5_antenna.odb flow/core/open.tcl flow/core/final.tcl flow/core/fill.json $(CORE_SDC) $(CORE_CONFIG),$(CORE_BUILD)/6_final.odb,$(call route_stage,final,6_final))
