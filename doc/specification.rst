@@ -869,6 +869,8 @@ Antennas
 
 The kit's limit is a cumulative metal-to-gate ratio of 200 on a gate that no diffusion protects. Diodes are placed after global routing at 80% of the limit and after each detailed routing at 90%. The router's check reads an SRAM pin's gate area but not the ratio that the macro's own wiring already brings (``ANTENNAMAXAREACAR``, up to 82 in these SRAMs). A stage after the drive round therefore adds that ratio to the router's figure for every SRAM input, and puts a diode in the first row in front of each pin above 180.
 
+The router's rounds after detailed routing run only while its own check finds a gate over the limit, so the 90% margin held only for the nets that they repaired. The router's cumulative ratio also leaves out Metal1, which the kit's deck adds. In the twin builds the mux input ``_43557_/A0`` hung on 190 um of Metal3 that joins its driver only on Metal4, and it read 199.68 in the router's check and 200.63 in the deck. The same stage therefore gives every gate pin above 180 a diode placed over the pin, in up to three rounds, because the nets routed again for the diodes can bring other nets near the limit. Where a crowded row leaves the diode's nearest free site far from the pin, the router can join the diode on a higher layer and the gate stays above 180. Such a gate is listed by the stage, which fails only on a gate over the limit, and the strict deck below judges the GDS.
+
 The kit's antenna deck lets any diffusion on a net protect its gates, even where only a higher metal joins them. We also run the deck with a diode counted only on the layers that join it, so that a lower metal left hanging on a gate during manufacture is seen. The chip's GDS must give no marker there.
 
 Chip supply
