@@ -156,5 +156,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off; extra rules 0 inside the partition
      - 42,484 (frozen), 42,711 (ECO)
      - repeatable-build.rst
+   * - recorded build: the same clones with the hold step and the antenna stage's gate margin, clone A with ``make signoff SIGNOFF_FLAGS=--record``
+     - 823cc5c
+     - GDS of both revisions in both clones, all 64 stage files equal; SIGNOFF PASS under ``--record`` at all four levels, own scripts pass
+     - +0.0067 (partition), +0.0008 (ECO partition), +0.516 (chip, pixel input)
+     - 0.00
+     - +0.070 (fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off; extra rules 0 inside the partition; strict antenna deck 0 on both chips
+     - 42,499 (frozen), 42,731 (ECO)
+     - recorded-build.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

@@ -6,9 +6,9 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 The frozen design is the partition and chip that `make` builds from this repository, and the production revision subtracts a per-channel black-level offset from the small-pixel sample as an ECO on the frozen routed database (`make eco`), with sign-off configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. The picture shows the partition of release 1.0.
 
-**Release 1.0 is not signed off.** One `make signoff` in a fresh clone of commit `23274df` (`runs/release-1.0.rst`) rebuilt all four levels and ran `signoff run --release` on each. No level gives SIGNOFF PASS. Both partitions fail one slew pin, `u_ratio_correct/u_rg1/u_macro/A_DIN[42]` at 0.659 ns against 0.595 ns at the slow corner, and the `record` check, since their figures differ from those recorded for the sixth route. The chips fail `levels`, because their partitions failed, and `record`. The ECO chip also fails `[frozen]` and the goal `cells_added` that takes its figure from it, where the command cannot compare the ECO chip's database with the frozen chip's (see Open). Every other check passes at every level, and so do the own scripts. The release did not rebuild the sixth route, because the timer gave other hold slacks at six threads under load, and in its layout the drive round left one moved buffer too weak. The flow has been changed for both causes since (see Open), and that flow has not yet been run to sign-off. Earlier, outside a release, the sixth route gave SIGNOFF PASS at both frozen levels and the second ECO route at the ECO partition (`runs/sixth-route.rst`, `runs/eco-second-route.rst`).
+**Release 1.0 is not signed off.** One `make signoff` in a fresh clone of commit `23274df` (`runs/release-1.0.rst`) rebuilt all four levels and ran `signoff run --release` on each. No level gives SIGNOFF PASS. Both partitions fail one slew pin, `u_ratio_correct/u_rg1/u_macro/A_DIN[42]` at 0.659 ns against 0.595 ns at the slow corner, and the `record` check, since their figures differ from those recorded for the sixth route. The chips fail `levels`, because their partitions failed, and `record`. The ECO chip also fails `[frozen]` and the goal `cells_added` that takes its figure from it, where the command cannot compare the ECO chip's database with the frozen chip's (see Open). Every other check passes at every level, and so do the own scripts. The release did not rebuild the sixth route, because the timer gave other hold slacks at six threads under load, and in its layout the drive round left one moved buffer too weak. The flow has been changed for both causes since, and the changed flow has been recorded but not released (below). Earlier, outside a release, the sixth route gave SIGNOFF PASS at both frozen levels and the second ECO route at the ECO partition (`runs/sixth-route.rst`, `runs/eco-second-route.rst`).
 
-**Since release 1.0** two fresh clones of commit `47cfec6` built all four levels side by side, and every stage agrees: 64 databases (compared as DEF), GDS files, netlists and SPEF files are equal (`runs/repeatable-build.rst`, `make compare-builds`). On that build the worst SRAM input slew is 0.507 ns at the slow corner, 85% of its limit, the ECO chip's `[frozen]` check passes all seven items, and the kit's extra DRC rules find no marker inside the partition. Both partitions miss hold in the test modes by 0.164 ns at one synchronizer input, `u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D`, where the resizer's hold repair inserted nothing, so no level of that build is signed off either. The repair rounds now put delay cells in front of such a pin (commit `e0950a0`). That changes the layout from the repair stage on, and the changed flow has not yet been run to sign-off; the figures in `runs/signoff.csv` are those of the twin build, and release 1.1 waits for the changed flow to be recorded.
+**Since release 1.0** the flow has been changed for every miss of release 1.0 and of the twin build that followed it. Two fresh clones build all four levels alike: all 64 stage files (databases compared as DEF, GDS, netlists and SPEF) are equal (`make compare-builds`, `runs/repeatable-build.rst`). On the clones moved to commit `823cc5c`, `signoff run --record` gives SIGNOFF PASS at all four levels, and every own script passes on both revisions (`runs/recorded-build.rst`). Those runs were not `--release` runs and their stages through detailed routing were built at `47cfec6`, so they sign nothing off. Release 1.1, one `make signoff` from a clean clone, is still to run. Worst setup in the partitions is thin there: +0.0067 ns, and +0.0008 ns in the ECO partition. The figures in `runs/signoff.csv` are those of that recorded build.
 
 ## Targets and measured results
 
@@ -48,24 +48,22 @@ Every figure comes from release 1.0, from `signoff run --release` on each level 
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`, with the check of release 1.0 that covers each case), the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`) and the integration notes (`doc/integration.rst`).
 - Bit-exact reference model and the chip-level testbench. Its 12 runs pass at RTL and in gate simulation at all four levels of release 1.0. The grid build's time is read at the pins: in the run `blanking` a frame sent two lines after the last, below the legal blanking, waits in the input FIFO until the builds end, and its first pixel raises grid_swap (`runs/eco-second-route.rst`). The three surviving mutants are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
-- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round repair, the drive rounds and an antenna round at the SRAM pins on the routed database, fill, GDS and the hand-off views, and the chip flow from the pad ring to GDS with seal ring and fill.
+- The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round repair, the drive rounds and an antenna stage at the SRAM pins and at gates near the limit on the routed database, fill, GDS and the hand-off views, and the chip flow from the pad ring to GDS with seal ring and fill.
 - The black-level ECO (`runs/eco.rst`, `runs/eco-second-route.rst`): patches in `eco/` for the RTL, the model and the bench's cases, and `make eco` from the patched copy to the ECO partition's GDS and views and the chip around it. The spare pool could not meet the slew and setup limits, so the patch is 94 gates and 127 buffers of new cells and 7 diodes, an all-layer ECO.
 - `make signoff` rebuilds all four levels from a clean clone, runs `signoff run --release` on each and the own scripts on the frozen and the ECO levels, and ends with `make handoff`, which gathers the GDS, LEF, Liberty, netlists, SPEF, SDC, ECO databases, pad list and integration notes of both revisions into `build/handoff/` with a manifest of checksums and sizes. Release 1.0 ran it in 4 hours 36 minutes.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, the antenna deck with a diode counted only on the layers that join it, the build times in blanking, the ECO chip against the frozen chip, and the floorplan and spare-cell check in CI. All pass on both revisions of release 1.0.
 - A repeatable build: two fresh clones of one commit give equal DEF for every stage database, equal GDS geometry, netlists and SPEF bodies through both chips (`make compare-builds COMPARE_B=...`, seen to fail on two builds whose hold stages differ; `runs/repeatable-build.rst`). The specification's flow section gives each stage's thread count and why.
 
-Open (`signoff/pending` and below):
-- Hold in the test modes at `u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D` on the twin build of `47cfec6`: -0.164 ns in shift and capture at the slow corner, -0.142 ns at typical, -0.158 ns at fast, and -0.157 ns in the ECO partition. In the test modes both registers run on clk_test, and the pixel clock's branch reaches the launching register 0.95 ns before the core clock's branch reaches the synchronizer. The resizer's hold repair in the capture round inserted and removed buffers for 560 iterations and left the pin at -0.216 ns on the flow's extraction. An endpoint that still misses hold after the resizer now gets delay cells in front of its own pin (`flow/core/hold_last.tcl`); on that round's database two cells gave +0.238 ns. Not yet run to sign-off.
-- The strict antenna deck (`make check-antenna`, a diode counted only on the layers that join it) fails on both chips of the twin build with 10 markers, all on the two gate polygons of one pin, `_43557_/S` (`sg13g2_mux2_1`) on net `net12261`: cumulative ratio 200.63 against 200, almost all on Metal3. OpenROAD's `check_antennas` reads 36.91 on the same pin, so no antenna round saw it, and why the two differ has not been found. The route runs a 189 um Metal3 segment into the pin that joins the driver only on Metal4 and above. The markers recur on the partition rebuilt with the hold repair, so this blocks a release. Release 1.0 had no marker.
-- The rows of `runs/signoff.csv` are the twin build's, written by `signoff run --record` on all four levels. The hold repair above changes the layout, so they are to be recorded again on the changed flow before release 1.1.
-- Release 1.0 failed at every level (slew at RG1's A_DIN[42], `record`, the chips' `levels`, the ECO chip's `[frozen]`). On the twin build the slew passes with 14.8% margin, since the drive rounds now repeat until one finds nothing to size (62, 5 and 0 drivers); `[frozen]` passes all seven items, since the chip's core area now equals the extent of its rows; and the build repeats exactly, since timing and repair run on one thread from the resize on. None of this is signed off until a release passes.
+Open:
+- Release 1.1 has not run. No `make signoff` with `--release` has given SIGNOFF PASS, so the design is not signed off. `signoff/pending` is empty, because nothing failed on the recorded build.
+- Release 1.0 failed at every level (slew at RG1's A_DIN[42], `record`, the chips' `levels`, the ECO chip's `[frozen]`). On the recorded build all of these pass, and the fixes are in the flow. The drive rounds repeat until one finds nothing to size (63, 5 and 0 drivers, worst SRAM input 0.485 ns, 81% of its limit). The chip's core area equals the extent of its rows. Timing and repair run on one thread from the resize on. An endpoint that still misses hold after the resizer gets delay cells in front of its own pin; the twin build had missed test-mode hold by 0.164 ns at `u_frame_control/u_geometry_acknowledge_sync/stage1_reg/D`. The antenna stage gives every gate above 90% of the limit a diode; the strict deck had found `_43557_/A0` at 200.63, which the router's check, leaving out Metal1, read as 199.68.
 
 Weaknesses seen but not failing:
-- The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing FLAT_LIBERTY=kit`), the second ECO route's chip reads -0.156 ns of func slow setup at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D`, and hold of +0.036 ns at func fast and +0.010 ns in the test modes (`runs/eco-second-route.rst`). This was not run on release 1.0. On the twin build's ECO chip it reads -0.276 ns of func slow setup at `u_core/u_tone_map/u_tc3/u_macro/A_DIN[29]`, besides the test-mode hold miss (`runs/repeatable-build.rst`).
-- The chip takes a partition whose DRC passed as a black box, and the partition's own run leaves the kit's extra rules out, as the command's release bars do for a design of over 10,000 cells. A run of its own with the extra rules (`signoff/flambeau_core_extra_drc.toml`, `--only drc`) found no marker in the twin build's partition (`runs/repeatable-build.rst`); it has not been run on the layout of the changed hold repair.
-- Setup at func slow in the twin build's partition is +0.028 ns, against +0.060 ns in release 1.0, on the same flow up to the repair stage.
-- The SRAM clock pins lead the registers on their paths by 1.34 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
-- The worst hold in the partition of release 1.0 is +0.048 ns, and +0.041 ns after the ECO. In func mode the twin build's is +0.070 ns at the fast corner.
+- The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing FLAT_LIBERTY=kit`), the second ECO route's chip reads -0.156 ns of func slow setup at `u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D`, and hold of +0.036 ns at func fast and +0.010 ns in the test modes (`runs/eco-second-route.rst`). This was not run on release 1.0. On the recorded build's ECO chip it reads -0.281 ns of func slow setup at `u_core/u_tone_map/u_tc3/u_macro/A_DIN[29]`, and every other mode and corner passes (`runs/recorded-build.rst`).
+- The chip takes a partition whose DRC passed as a black box, and the partition's own run leaves the kit's extra rules out, as the command's release bars do for a design of over 10,000 cells. A run of its own with the extra rules (`signoff/flambeau_core_extra_drc.toml`, `--only drc`) found no marker in the recorded build's partition (`runs/recorded-build.rst`).
+- Setup at func slow in the recorded build's partition is +0.0067 ns, and +0.0008 ns in the ECO partition, against +0.060 ns in release 1.0. The worst path runs from `u_ratio_estimator/build_active_reg` through four hold delay cells into RG1's A_ADDR[4], so it pays for the SRAM clock lead below. Flat timing of the chip reads +0.045 ns there.
+- The SRAM clock pins lead the registers on their paths by 1.36 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
+- The worst hold in the partition of release 1.0 is +0.048 ns, and +0.041 ns after the ECO. The recorded build's is +0.070 ns at the fast corner in every mode.
 - The ECO left the spare pool unused. Its cells sit in the north channel while the black-level registers were placed in the river, 576 um and more away, so a later change there also needs new cells.
 - In the test modes the falling edge of pix_out_clk, which the tester reads like data, meets its strobe by only 0.944 ns through the partition's views and 0.693 ns in flat timing on the frozen chip of release 1.0, of the 40 ns test period at the slow corner, since the pad takes 4.1 ns into the board's 10 pF (`runs/test-mode-views.rst`).
 
