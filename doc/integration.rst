@@ -183,9 +183,9 @@ The SRAM clock pins were planned to lead the registers around them by about 0.8 
 Layout checks
 -------------
 
-Each level's limits set ``density = true`` under ``[decks]``, so both runs check the kit's density rules after fill. Each level's configuration also sets ``extra_rules = false``, which the sign-off command applies only to a design of over 10,000 cells, as its release bars do. The partition is above that, so its own run leaves the kit's extra rules out. The chip's netlist has 149 cells with the partition as one macro, so the chip's run takes the extra rules. When the partition's own report says PASS, as on the sixth route and the second ECO route, the chip's DRC takes the partition as a checked black box and runs the extra rules on the top's own layout only (31 MB of GDS). The extra rules have therefore not been run inside the partition in any finished run. The first ECO route's chip run, which had an open partition report and so read the whole 130 MB GDS with them, was ended after 3 hours. Markers where a kit bond pad meets its own I/O cell (the Pad.fR rules) are noted by the command and not counted.
+Each level's limits set ``density = true`` under ``[decks]``, so both runs check the kit's density rules after fill. Each level's configuration also sets ``extra_rules = false``, which the sign-off command applies only to a design of over 10,000 cells, as its release bars do. The partition is above that, so its own run leaves the kit's extra rules out. The chip's netlist has 149 cells with the partition as one macro, so the chip's run takes the extra rules. When the partition's own report says PASS, as on the sixth route and the second ECO route, the chip's DRC takes the partition as a checked black box and runs the extra rules on the top's own layout only (31 MB of GDS). A configuration of its own, ``signoff/flambeau_core_extra_drc.toml``, runs the partition's DRC with the extra rules as well (``signoff run ... --only drc``), and found no marker on the twin build of ``47cfec6`` or on the recorded build of ``823cc5c``. The first ECO route's chip run, which had an open partition report and so read the whole 130 MB GDS with them, was ended after 3 hours. Markers where a kit bond pad meets its own I/O cell (the Pad.fR rules) are noted by the command and not counted.
 
-Both partitions and both chips pass DRC and LVS. We also check the chip's GDS with a stricter antenna deck that counts a diode only on the layers that join it. The sixth route's chip and the second ECO route's chip give no marker there.
+Both partitions and both chips pass DRC and LVS. We also check the chip's GDS with a stricter antenna deck that counts a diode only on the layers that join it. The sixth route's chip, the second ECO route's chip and both chips of the recorded build give no marker there. Since the recorded build the antenna stage also gives a diode to every gate above 90% of the kit's limit, because the router's check leaves Metal1 out of the cumulative ratio and stopped a gate at 199.68 that the deck read as 200.63.
 
 Test mode
 ---------
