@@ -1,7 +1,7 @@
 Recorded build: twin clones of 823cc5c
 ======================================
 
-The twin build of ``47cfec6`` (``repeatable-build.rst``) repeated itself exactly but was not signed off. Both partitions missed test-mode hold by 0.164 ns at one synchronizer input, and the strict antenna deck found ten markers on one gate. Commit ``e0950a0`` added a last hold step to the repair rounds and commit ``823cc5c`` a gate margin to the antenna stage. This record shows the two clones rebuilding the changed stages alike, and the sign-off of all four levels on that build with ``--record``.
+The twin build of ``47cfec6`` (``repeatable-build.rst``) repeated itself exactly but was not signed off. Both partitions missed test-mode hold by 0.164 ns at one synchronizer input, and the strict antenna deck found ten markers on one gate. Commit ``e0950a0`` added a last hold step to the repair rounds and commit ``823cc5c`` a gate margin to the antenna stage. This record shows the two clones rebuilding the changed stages alike, a third clone rebuilding the unchanged ones from an empty folder alike, and the sign-off of all four levels on that build with ``--record``.
 
 The antenna markers
 -------------------
@@ -58,6 +58,23 @@ Clone B took 1 hour 25 minutes from the antenna stage to its frozen chip. ``make
     compare: PASS
 
 The stage times that the script prints are taken from log times, so a stage that started after a pause carries the idle time before it (for example ``5_3_extract_func`` and clone B's ``5_5_antenna``). The antenna stage took 21 to 23 minutes with its three rounds, and the final stage 3 minutes. The ECO partition (about 29 minutes) and the chips (about 8 minutes each) took what they took in the earlier record. The thread counts are those of the specification (flow section).
+
+A third clone from an empty folder
+----------------------------------
+
+So that the stages through detailed routing are seen to repeat on the committed flow too, a third fresh clone of ``469a296`` (clone C, the commit of this record's first version) built the partition from an empty build folder through the repair stage, with the committed thread counts, from 01:55 UTC on 2026-12-26, while the machine was otherwise idle. ``make compare-builds`` against clone A::
+
+    flambeau_core/1_synth.odb                        DEF            ac722c231563a5fd   ac722c231563a5fd   equal
+    flambeau_core/3_place.odb                        DEF            8598f266aa5487c2   8598f266aa5487c2   equal
+    flambeau_core/4_5_hold.odb                       DEF            683713737f68aa26   683713737f68aa26   equal
+    flambeau_core/5_1_grt.odb                        DEF            a44f7979d5247934   a44f7979d5247934   equal
+    flambeau_core/5_2_route.odb                      DEF            66e88c1f4ac93c23   66e88c1f4ac93c23   equal
+    flambeau_core/5_2_route.spef                     SPEF body      660412a3ae6029d9   660412a3ae6029d9   equal
+    flambeau_core/5_3_eco_func.odb                   DEF            87d47568083eb3c2   87d47568083eb3c2   equal
+    flambeau_core/5_3_eco_func.spef                  SPEF body      d3e62cd9576a9b48   d3e62cd9576a9b48   equal
+    flambeau_core/5_3_eco.odb                        DEF            6fa298e198ea07a0   6fa298e198ea07a0   equal
+
+All 20 stage files from synthesis through detailed routing are equal, so the files that the twins built at ``47cfec6`` are those that the committed flow builds from nothing. The three files of the repair stage, which the twins built at ``e0950a0``, were compared with the same functions of the script once that stage had ended, and are equal too. Clone C finished detailed routing 52 minutes after its start and the repair stage 1 hour 39 minutes after it. The drive stage and everything after it were not built in clone C.
 
 Drive rounds and the SRAM input slew
 ------------------------------------
@@ -148,7 +165,7 @@ What failed or went unchecked
 
 - Nothing failed in sign-off, and no row stands in ``signoff/pending``. These runs used ``--record``, not ``--release``, so they sign nothing off.
 - Setup in the partitions has 6.7 ps and 0.8 ps in hand at func slow.
-- The stages through detailed routing were compared at ``47cfec6`` and not built again, because their inputs are unchanged. Release 1.1 builds every stage from an empty folder, and its stage files can be compared with these.
+- The twins did not build again the stages through the repair stage, because their inputs are unchanged. A third clone of ``469a296`` rebuilt them from an empty folder with equal results, but it stopped after the repair stage. Release 1.1 builds every stage from an empty folder, and its stage files can be compared with these.
 - Flat timing with the kit's Liberty 0.1.4 misses setup by 0.281 ns.
 
 The layout picture of clone B's partition is ``recorded-build.png`` (``flow/core/image.tcl`` on its ``6_final.odb``).

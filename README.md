@@ -8,7 +8,7 @@ The frozen design is the partition and chip that `make` builds from this reposit
 
 **Release 1.0 is not signed off.** One `make signoff` in a fresh clone of commit `23274df` (`runs/release-1.0.rst`) rebuilt all four levels and ran `signoff run --release` on each. No level gives SIGNOFF PASS. Both partitions fail one slew pin, `u_ratio_correct/u_rg1/u_macro/A_DIN[42]` at 0.659 ns against 0.595 ns at the slow corner, and the `record` check, since their figures differ from those recorded for the sixth route. The chips fail `levels`, because their partitions failed, and `record`. The ECO chip also fails `[frozen]` and the goal `cells_added` that takes its figure from it, where the command cannot compare the ECO chip's database with the frozen chip's (see Open). Every other check passes at every level, and so do the own scripts. The release did not rebuild the sixth route, because the timer gave other hold slacks at six threads under load, and in its layout the drive round left one moved buffer too weak. The flow has been changed for both causes since, and the changed flow has been recorded but not released (below). Earlier, outside a release, the sixth route gave SIGNOFF PASS at both frozen levels and the second ECO route at the ECO partition (`runs/sixth-route.rst`, `runs/eco-second-route.rst`).
 
-**Since release 1.0** the flow has been changed for every miss of release 1.0 and of the twin build that followed it. Two fresh clones build all four levels alike: all 64 stage files (databases compared as DEF, GDS, netlists and SPEF) are equal (`make compare-builds`, `runs/repeatable-build.rst`). On the clones moved to commit `823cc5c`, `signoff run --record` gives SIGNOFF PASS at all four levels, and every own script passes on both revisions (`runs/recorded-build.rst`). Those runs were not `--release` runs and their stages through detailed routing were built at `47cfec6`, so they sign nothing off. Release 1.1, one `make signoff` from a clean clone, is still to run. Worst setup in the partitions is thin there: +0.0067 ns, and +0.0008 ns in the ECO partition. The figures in `runs/signoff.csv` are those of that recorded build.
+**Since release 1.0** the flow has been changed for every miss of release 1.0 and of the twin build that followed it. Two fresh clones build all four levels alike: all 64 stage files (databases compared as DEF, GDS, netlists and SPEF) are equal (`make compare-builds`, `runs/repeatable-build.rst`). On the clones moved to commit `823cc5c`, `signoff run --record` gives SIGNOFF PASS at all four levels, and every own script passes on both revisions (`runs/recorded-build.rst`). A third fresh clone rebuilt the stages through the repair stage from an empty folder with equal results. Those runs were not `--release` runs, so they sign nothing off. Release 1.1, one `make signoff` from a clean clone, is still to run. Worst setup in the partitions is thin there: +0.0067 ns, and +0.0008 ns in the ECO partition. The figures in `runs/signoff.csv` are those of that recorded build.
 
 ## Targets and measured results
 
