@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The last column names the test or check of release 1.0 that covers each case. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The last column names the test or check of release 1.1 that covers each case. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
 
 .. list-table::
    :header-rows: 1
@@ -16,57 +16,57 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Data launched on the forwarded edge changes at the pins about 0.45 ns before pix_out_clk at the fast corner, where the -1.5 ns hold figure needs 1.55 ns after it. Slack is about -2 ns on all 14 outputs.
      - serious
      - Same-edge launch with a fixed delay line after the output registers, about 2.5 ns fast and 5.5 ns slow. One pad type for clock and data, registers and clock buffer at the east pins.
-     - release 1.0: ``signoff`` slack on flambeau_chip and flambeau_chip_eco in func at the slow, typical and fast corners, where all 14 outputs meet setup and hold (frozen chip: worst setup +1.975 ns and hold +1.209 ns, ECO chip: +1.969 ns and +1.212 ns). The change window at each corner was recorded on the sixth route only, 2.61 to 4.08 ns after the edge at fast and 7.05 to 9.56 ns at slow
+     - release 1.1: ``signoff`` slack on flambeau_chip and flambeau_chip_eco in func at the slow, typical and fast corners, where all 14 outputs meet setup and hold (frozen chip: worst setup +2.044 ns at pix_out_data[8], slow, and hold +1.046 ns at pix_out_fv, fast; ECO chip: +2.038 ns and +1.046 ns). The change window at each corner was recorded on the sixth route only, 2.61 to 4.08 ns after the edge at fast and 7.05 to 9.56 ns at slow
    * - DR-2
      - With an empty input FIFO for one cycle, a pixel starts on an odd cycle and its HIST read meets the previous pixel's write. About 180 counts a line are lost.
      - serious
      - Pixel slots only on even cycles of a free-running phase. HIST read on the even cycle, written three cycles later, bypassed against the previous pixel.
-     - release 1.0: bench run ``histogram`` at RTL and in gate simulation on all four levels, passing
+     - release 1.1: bench run ``histogram`` at RTL and in gate simulation on all four levels, passing
    * - DR-3
      - Ring fields wait for a frame start, so with the sensor stopped no soft reset or interrupt clear ever acts, and a core soft reset clears its own bit.
      - serious
      - Soft resets act at once from the holding register into the reset synchronizers. Mask and clear act when the handshake lands. The configuration copy is reset by rst_n only.
-     - release 1.0: bench runs ``soft_resets`` and ``ring`` at RTL and in gate simulation on all four levels, passing
+     - release 1.1: bench runs ``soft_resets`` and ``ring`` at RTL and in gate simulation on all four levels, passing
    * - DR-4
      - A saturated or dark cell gives 0/0, and a cell with one pair (L = 4000, S = 1) gives a ratio of 4000. Cells one row high lack two channels.
      - serious
      - Count valid pairs and keep the current ratio below a programmed minimum. Clamp quotients to 65535. Width a multiple of 32 and height of 16.
-     - release 1.0: bench run ``grid`` at RTL and in gate simulation on all four levels, passing
+     - release 1.1: bench run ``grid`` at RTL and in gate simulation on all four levels, passing
    * - DR-5
      - Triggered only by the end of input, row 959 would be processed about 350 + K pixel clocks early and overflow the output FIFO.
      - serious
      - pixel_capture appends a padding line one measured line period after the last line starts.
-     - release 1.0: bench run ``workload`` on all four levels, latency 1,686 pixel clocks and spread 0 over three frames, held by the goals on both latency figures
+     - release 1.1: bench run ``workload`` on all four levels, latency 1,686 pixel clocks and spread 0 over three frames, held by the goals on both latency figures
    * - DR-6
      - Only ring-domain copies of the 40 reserved bits survive synthesis, so the ECO would need a new 40-bit crossing and new flip-flops.
      - serious
      - 40 core-domain registers in black_level, loaded at frame start and read back through the status capture.
-     - release 1.0: bench run ``ring`` reads back all 40 bits on all four levels, and ``signoff`` frozen on flambeau_core_eco keeps the clock tree with 0 changes (E6)
+     - release 1.1: bench run ``ring`` reads back all 40 bits on all four levels, and ``signoff`` frozen on flambeau_core_eco keeps the clock tree with 0 changes (E6)
    * - DR-7
      - The ring leaves reset two ring_clk edges after rst_n rises, so the first two bits shifted are lost.
      - serious
      - The host shifts the first bit on the fourth edge (see SR-3).
-     - release 1.0: bench run ``resets`` on all four levels, passing
+     - release 1.1: bench run ``resets`` on all four levels, passing
    * - DR-8
      - With 40 um channels between SRAMs, global routing of ten SRAMs failed in the kit's trials, and every north-south signal crosses a bank.
      - serious
      - 80 um gaps and 60 um west and east margins. A larger partition grows the core.
-     - release 1.0: global route of the rebuilt partition, 0 overflow with Metal2 at 33.4% and Metal3 at 27.4% of their resources; the macro gaps are held by the floorplan check in CI
+     - release 1.1: global route of the rebuilt partition, 0 overflow with Metal2 at 33.4% and Metal3 at 27.4% of their resources; the macro gaps are held by the floorplan check in CI
    * - DR-9
      - After a reset at row 500 no curve build runs and the next frame adds to the old counts, so a flat tile wraps.
      - minor
      - A cut-short or abandoned frame builds nothing, and HIST and CS are cleared before the next frame.
-     - release 1.0: bench run ``cut`` on all four levels, passing
+     - release 1.1: bench run ``cut`` on all four levels, passing
    * - DR-10
      - Output row 0 would read rows -1 and -2 from uninitialized line buffers.
      - minor
      - Edge rows and columns are repeated, so no word outside the frame is read.
-     - release 1.0: ``signoff`` gatesim on all four levels, 12 runs on the synthesized and final netlists from three random starts and from all ones, passing
+     - release 1.1: ``signoff`` gatesim on all four levels, 12 runs on the synthesized and final netlists from three random starts and from all ones, passing
    * - DR-11
      - Short test frames are active 12.9% of the time, so power and IR drop would be judged at a sixth of the real SRAM activity.
      - minor
      - Power is taken over the active lines of the workload run.
-     - release 1.0: ``signoff`` power and ir over the workload's active lines (``[power]`` from_ns and to_ns, 3.247 to 4.340 ms of the run) on all four levels, frozen partition 43.35 mW and 0.135% of IR drop, frozen chip 66.73 mW and 0.382%, ECO partition 43.61 mW and 0.144%, ECO chip 67.11 mW and 0.384%
+     - release 1.1: ``signoff`` power and ir over the workload's active lines (``[power]`` from_ns and to_ns, 3.247 to 4.340 ms of the run) on all four levels, frozen partition 43.33 mW and 0.142% of IR drop, frozen chip 66.72 mW and 0.382%, ECO partition 43.59 mW and 0.150%, ECO chip 67.09 mW and 0.384%
    * - DR-12
      - An interrupt clear waits for a frame start.
      - minor
@@ -76,54 +76,54 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A pixel soft reset asynchronously clears the core side of the input FIFO while the core reads it, so core registers can see the empty flag change inside their setup window.
      - serious
      - Each FIFO side is cleared only by its own domain, synchronously, through a two-level link (core_link, pix_link). Streaming restarts after both links are up.
-     - release 1.0: bench run ``reset_sweep`` on all four levels, passing
+     - release 1.1: bench run ``reset_sweep`` on all four levels, passing
    * - SR-2
      - After rst_n the default grid holds the reset ratio. A ratio programmed later waits for a frame start and is never written, so dark or saturated knots keep the old ratio.
      - serious
      - The default ratio is taken when the handshake lands. When it changes, the next build writes it into the inactive grid, which becomes active at the following frame start.
-     - release 1.0: bench run ``grid`` on all four levels, passing
+     - release 1.1: bench run ``grid`` on all four levels, passing
    * - SR-3
      - rst_n rising just before a ring_clk edge can keep the synchronizer's first stage low for that edge, so the ring leaves reset after the third edge and a bit shifted on the third is lost.
      - serious
      - The first bit may be shifted on the fourth edge after rst_n rises.
-     - release 1.0: bench run ``resets`` shifts on the fourth edge, passing. RTL simulation cannot show the extra cycle of a metastable release, so the case rests on the specification's rule
+     - release 1.1: bench run ``resets`` shifts on the fourth edge, passing. RTL simulation cannot show the extra cycle of a metastable release, so the case rests on the specification's rule
    * - E1
      - Offsets applied in the wrong Bayer channel, for example channels 1 and 2 swapped, shift the small sample of the wrong pixels and the estimator's sums with them.
      - serious
      - Channel ``c = 2*(y mod 2) + (x mod 2)`` selects offset bits ``10c+9:10c`` in the RTL and in the model alike.
-     - release 1.0: ECO bench run ``grid`` with offsets 40, 64, 88 and 112 on flambeau_core_eco and flambeau_chip_eco, at RTL and in gate simulation, passing. The case generator checks that each swapped pair changes the output and the next grid in exactly those two channels. The RTL copy with channels 1 and 2 swapped was run in run "black-level ECO", not in the release, and failed the runs ``grid``, ``soft_resets`` and ``workload``
+     - release 1.1: ECO bench run ``grid`` with offsets 40, 64, 88 and 112 on flambeau_core_eco and flambeau_chip_eco, at RTL and in gate simulation, passing. The case generator checks that each swapped pair changes the output and the next grid in exactly those two channels. The RTL copy with channels 1 and 2 swapped was run in run "black-level ECO", not in the release, and failed the runs ``grid``, ``soft_resets`` and ``workload``
    * - E2
      - An offset larger than ``S`` wraps the subtraction, and a clamped pair counted by the estimator divides by a zero sum.
      - serious
      - Clamp at 0. A pair needs ``S >= 1`` after the clamp.
-     - release 1.0: ECO bench run ``grid`` on both ECO levels, with samples below, at and one above their offset, and a dark frame with offsets 1023, 296, 290 and 1023 in which 518 knots have no valid pair and 40 too few. The RTL copy without the clamp was run in run "black-level ECO" and failed four runs
+     - release 1.1: ECO bench run ``grid`` on both ECO levels, with samples below, at and one above their offset, and a dark frame with offsets 1023, 296, 290 and 1023 in which 518 knots have no valid pair and 40 too few. The RTL copy without the clamp was run in run "black-level ECO" and failed four runs
    * - E3
      - The offsets load at the frame start, which comes with the frame's first pixel, so that pixel took the previous frame's offset. An offset could also act within the frame in which it is written, or be lost at a soft reset.
      - serious
      - Channel 0, the first pixel's channel, takes the pending copy while the frame start loads it. The offsets are reset by rst_n only.
-     - release 1.0: ECO bench runs ``soft_resets`` (offsets written in mid-frame, both soft resets, read back after each) and ``ring`` (every offset bit read back and applied) on both ECO levels, passing. The copies that apply an offset one frame early or clear it at a core soft reset were run in run "black-level ECO" and failed ``soft_resets``
+     - release 1.1: ECO bench runs ``soft_resets`` (offsets written in mid-frame, both soft resets, read back after each) and ``ring`` (every offset bit read back and applied) on both ECO levels, passing. The copies that apply an offset one frame early or clear it at a core soft reset were run in run "black-level ECO" and failed ``soft_resets``
    * - E4
      - Logic added in front of the level_small registers could add a pipeline stage and move the latency.
      - serious
      - The subtraction and clamp sit in front of the existing register.
-     - release 1.0: ECO bench run ``workload`` with offsets 20, 12, 14 and 26 on both ECO levels, latency 1,686 pixel clocks and spread 0 over three frames
+     - release 1.1: ECO bench run ``workload`` with offsets 20, 12, 14 and 26 on both ECO levels, latency 1,686 pixel clocks and spread 0 over three frames
    * - E5
      - The select, the borrow chain and the clamp lengthen the path into level_small, and the patch's wires can load the frozen paths beside them.
      - serious
      - The patch's cells sit between the registers that they join, with buffers on every frozen net into it. Cells in the spare pool's rows loaded the RG1 address path and missed setup by 0.089 ns, so they were moved.
-     - release 1.0: ``signoff`` slack on flambeau_core_eco in every mode and corner, worst +0.047 ns of setup and +0.041 ns of hold. The ECO stage's own session reads 1.294 ns of setup and 0.227 ns of hold on the level_small path. Flat timing across both ECO netlists passes in every mode and corner, worst setup +0.088 ns and hold +0.045 ns, and ``signoff`` slack on flambeau_chip_eco passes in every mode and corner
+     - release 1.1: ``signoff`` slack on flambeau_core_eco in every mode and corner, worst +0.0008 ns of setup (func, slow, at RG1's A_ADDR[4], against +0.0067 ns on the frozen partition) and +0.073 ns of hold (fast). The ECO stage's own session reads 1.297 ns of setup at slow and 0.213 ns of hold at fast on the level_small path. Flat timing across both ECO netlists passes in every mode and corner, worst setup +0.043 ns and hold +0.073 ns, and ``signoff`` slack on flambeau_chip_eco passes in every mode and corner
    * - E6
      - A flip-flop added by the ECO would leave the scan chains and the clock trees, and a new gate could leave a control output unknown after reset.
      - serious
      - The ECO adds gates and buffers only.
-     - release 1.0: ``signoff`` frozen on flambeau_core_eco keeps the clock tree with 0 changes, ``make scan-shift`` passes all 12 chains in 1,137 cycles on the ECO netlist with the frozen chain list, and ``make check-reset`` finds every control output known
+     - release 1.1: ``signoff`` frozen on flambeau_core_eco keeps the clock tree with 0 changes, ``make scan-shift`` passes all 12 chains in 1,137 cycles on the ECO netlist with the frozen chain list, and ``make check-reset`` finds every control output known
    * - E7
      - A patch mapped by hand onto a routed database can differ from the RTL.
      - serious
      - The cone is proved equal to the RTL by a SAT check in the mapping script.
-     - release 1.0: ``signoff`` equiv on flambeau_core_eco against the patched RTL synthesized in full (``make eco-synth``), 6 of 6 items, with all 5,960 registers and 2,202 macro inputs proved
+     - release 1.1: ``signoff`` equiv on flambeau_core_eco against the patched RTL synthesized in full (``make eco-synth``), 6 of 6 items, with all 5,960 registers and 2,202 macro inputs proved
    * - E8
      - The patch's new wires run beside the RG0 and RG1 pins and through the LB0-TC0 gap, where they can break antenna and density rules.
      - serious
      - Diodes where the router's check finds a violation, a diode beside every gate on the patch's nets above 90% of an unprotected limit, and the metal fill made again over the whole partition.
-     - release 1.0: ``make check-antenna`` on the ECO chip's GDS, no marker. ``signoff`` antenna and DRC with the density rules pass on flambeau_core_eco, and DRC with the density and extra rules passes on the ECO chip's own layout, with the partition as a black box. The first ECO route gave 12 markers on three gates at 200.3 of 200, which the router's check had read as 199.75
+     - release 1.1: ``make check-antenna`` on the ECO chip's GDS, no marker. ``signoff`` antenna and DRC with the density rules pass on flambeau_core_eco, and DRC with the density and extra rules passes on the ECO chip's own layout, with the partition as a black box. The first ECO route gave 12 markers on three gates at 200.3 of 200, which the router's check had read as 199.75

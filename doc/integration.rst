@@ -3,7 +3,7 @@ Flambeau-HDR integration notes
 
 Flambeau-HDR is a 2,760 um square die in IHP SG13G2 with 68 pads, 17 on each edge, for a 68-pin QFN. The pad-ring top ``flambeau_chip`` holds the pads, the seal ring, the fill and the core supply ring around one hardened partition, ``flambeau_core``, which holds all logic and the ten SRAMs. The sensor connects on the west edge and the SoC on the east edge, a host programs the chip through a register ring on the north edge, and the two test pins sit on the south edge. Pin functions are given in the specification, section Ports, and pad positions and board timing in the pad list.
 
-The frozen revision is the design that ``make`` builds, and the production revision is the black-level ECO made on its routed database. Figures below name the run that gave them. Release 1.0 is not signed off. It rebuilt both revisions in a fresh clone, and both partitions fail the slew limit at one SRAM data input (0.659 ns against 0.595 ns at RG1's A_DIN[42], slow corner), so neither chip is signed off either. Every other check passes. The hand-off folder of release 1.0 holds that layout. The sixth route and the second ECO route, which earlier runs signed off outside a release, have other layouts that the release did not rebuild, because the flow's hold stage did not repeat its result at six threads (``runs/release-1.0.rst``).
+The frozen revision is the design that ``make`` builds, and the production revision is the black-level ECO made on its routed database. Figures below name the run that gave them. Release 1.1 is signed off: one ``make signoff`` in a fresh clone rebuilt both revisions, and the sign-off command gives SIGNOFF PASS under its release bars at the partition, the chip, the ECO partition and the ECO chip (``runs/release-1.1.rst``). Its layouts equal those of the recorded build stage for stage, and its hand-off folder holds them. Release 1.0 and the earlier routes had other layouts, and their figures below are kept for comparison only.
 
 Clocks
 ------
@@ -17,7 +17,7 @@ Three clock inputs run the chip, and a fourth clock is forwarded with the output
 
 core_clk, pix_in_clk and ring_clk need no phase relation, since every crossing between them is synchronized inside the partition. The specification sets no jitter or duty-cycle limit of its own. The timing holds 3% of each period as setup uncertainty and 50 ps for hold, and the constraints take every clock at a 50% duty cycle, which matters for pix_in_clk because its falling edge captures data.
 
-The timing assumes a transition of 1.0 ns at every input and the pad list's load on every output. The budgets of each pin against its clock are in the pad list, and their derivation from the pads is in the specification, section Port budgets. The budgets hold at the chip's pins, so any skew that the board adds between a clock and its data counts against them. On the sixth route the pixel outputs changed between 2.61 and 4.08 ns after the rising edge of pix_out_clk at the fast corner and between 7.05 and 9.56 ns at the slow corner. The receiver's window is 1.55 to 11.6 ns, so the board may use about 1 ns on either side for skew between pix_out_clk and the data.
+The timing assumes a transition of 1.0 ns at every input and the pad list's load on every output. The budgets of each pin against its clock are in the pad list, and their derivation from the pads is in the specification, section Port budgets. The budgets hold at the chip's pins, so any skew that the board adds between a clock and its data counts against them. On the sixth route, the last run that measured it, the pixel outputs changed between 2.61 and 4.08 ns after the rising edge of pix_out_clk at the fast corner and between 7.05 and 9.56 ns at the slow corner. The receiver's window is 1.55 to 11.6 ns, so the board may use about 1 ns on either side for skew between pix_out_clk and the data.
 
 Resets
 ------
@@ -73,7 +73,7 @@ The core runs at 1.2 V and the I/O at 3.3 V. The supply pads are:
      - W10, N6, E10, S4, S8, S15
      - 6
 
-Each core supply pad joins the core supply ring by a 28 um strap. The requirement's 3% static drop per rail is shared between the levels, 2% in the partition and 1% at the top, since the two drops add. On the sixth route the partition dropped 0.138% on VDD (0.11% on VSS in the fifth route, on the same layout), and the chip around it 0.365% on VDD and 0.382% on VSS (run of the second ECO route). The black-level ECO partition drops 0.143% on VDD and 0.109% on VSS, and the chip around it 0.367% on VDD and 0.385% on VSS against its 1% (second ECO route). The partition's worst electromigration ratio is 0.349 of the limit, on VDD Metal1, in both revisions. In release 1.0 the partitions dropped 0.135% and 0.144%, the frozen chip 0.365% on VDD and 0.382% on VSS, the ECO chip 0.367% on VDD and 0.384% on VSS, and the worst electromigration ratio was 0.354 (VDD Metal1) in the frozen partition and 0.354 (VDD Metal1) in the ECO partition.
+Each core supply pad joins the core supply ring by a 28 um strap. The requirement's 3% static drop per rail is shared between the levels, 2% in the partition and 1% at the top, since the two drops add. In release 1.1 the partition drops 0.142% on VDD and 0.109% on VSS, and the chip around it 0.364% on VDD and 0.382% on VSS. The black-level ECO partition drops 0.150% on VDD and 0.110% on VSS, and the chip around it 0.367% on VDD and 0.384% on VSS against its 1%. The partition's worst electromigration ratio is 0.346 of the limit, on VSS Metal1, in both revisions.
 
 Power is taken over the active lines of the testbench's sustained workload, at the typical corner only, which is the sign-off default when the configuration names none.
 
@@ -96,17 +96,17 @@ Power is taken over the active lines of the testbench's sustained workload, at t
      - black-level ECO, second route
      - 67.14 mW
    * - flambeau_core
-     - release 1.0
-     - 43.35 mW
+     - release 1.1
+     - 43.33 mW
    * - flambeau_chip, the partition included
-     - release 1.0
-     - 66.73 mW
+     - release 1.1
+     - 66.72 mW
    * - flambeau_core_eco
-     - release 1.0
-     - 43.61 mW
+     - release 1.1
+     - 43.59 mW
    * - flambeau_chip_eco, the partition included
-     - release 1.0
-     - 67.11 mW
+     - release 1.1
+     - 67.09 mW
 
 Power at the slow and fast corners is not measured, and the records do not split the chip's figure between VDD and IOVDD.
 
@@ -115,29 +115,29 @@ Timing views and Liberty revision
 
 The chip times the partition through Liberty views written from the routed partition and its extracted parasitics, one corner and one mode in each session. Mode func has views at the slow, typical and fast corners, and the test modes shift and capture have views of their own at the slow and fast corners. The views leave out the input driving cell, since the chip has its own pads. In the functional views pix_out_clk is a combinational arc from pix_in_clk, and in the test views every arc relates to core_clk. The chip's sign-off times the test modes only at its test-mode corners (``shift_slow_1p08V_125C`` and so on), each of which names the partition's test view.
 
-The flow, the sign-off of both levels and the flat timing script read the flow platform's standard-cell Liberty, revision 0.1.3, with the kit's SRAM Liberty. The views were written with that revision too. The kit holds a later revision, 0.1.4, whose cells are up to 5% slower at the slow corner. ``make check-flat-timing FLAT_LIBERTY=kit`` times the same netlists and parasitics with the kit's revision. On the black-level ECO chip (second ECO route) it gives:
+The flow, the sign-off of both levels and the flat timing script read the flow platform's standard-cell Liberty, revision 0.1.3, with the kit's SRAM Liberty. The views were written with that revision too. The kit holds a later revision, 0.1.4, whose cells are up to 5% slower at the slow corner. ``make check-flat-timing FLAT_LIBERTY=kit`` times the same netlists and parasitics with the kit's revision. On the black-level ECO chip of the recorded build, whose layout release 1.1 rebuilt, it gives:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Revision 0.1.3 (second ECO route)
+     - Revision 0.1.3 (release 1.1)
      - Revision 0.1.4
      - Worst endpoint with 0.1.4
    * - func slow setup
-     - +0.076 ns
-     - -0.156 ns, TNS -0.903 ns
-     - ``u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D``
+     - +0.043 ns
+     - -0.281 ns, TNS -0.461 ns
+     - ``u_core/u_tone_map/u_tc3/u_macro/A_DIN[29]``
    * - func fast hold
      - +0.073 ns
-     - +0.036 ns
-     - ``u_core/u_ring/shift[432]_reg/SCD``
+     - +0.037 ns
+     - ``u_core/config_noise_table[170]_reg/SCD``
    * - shift and capture fast hold
-     - +0.062 ns
-     - +0.010 ns
-     - ``u_core/config_default_ratio[0]_reg/D``
+     - +0.073 ns
+     - +0.032 ns
+     - ``u_core/pixel_large[7]_reg/D``
 
-The fifth route's netlists read the same -0.156 ns at the same register. The design has not been closed against revision 0.1.4, so an integrator who times the die with it will see that setup miss in the curve lookup at the slow corner, and hold margins of 10 to 36 ps at the fast corner.
+The second ECO route read -0.156 ns at ``u_core/u_tone_map/u_lookup/column_weight_early[6]_reg/D``. The design has not been closed against revision 0.1.4, so an integrator who times the die with it will see a setup miss of 0.281 ns into TC3's data input at the slow corner, and hold margins of 32 to 37 ps at the fast corner.
 
 Timing margins
 --------------
@@ -148,44 +148,44 @@ Every slack below is taken with extracted parasitics and 5% OCV, after the setup
    :header-rows: 1
 
    * - Item
-     - Sixth route
-     - Black-level ECO
+     - Release 1.1, frozen
+     - Release 1.1, ECO
      - Where
    * - partition setup, func slow
-     - +0.041 ns
-     - +0.033 ns
-     - RG1's A_ADDR[4] (``u_ratio_correct/u_rg1/u_macro``), north edge row of macros
-   * - partition hold, func fast
-     - +0.044 ns
-     - +0.035 ns
-     - pixel input pix_in_data[10], west edge
+     - +0.0067 ns
+     - +0.0008 ns
+     - RG1's A_ADDR[4] (``u_ratio_correct/u_rg1/u_macro``) from ``u_ratio_estimator/build_active_reg``, north edge row of macros
+   * - partition hold, fast, every mode
+     - +0.070 ns
+     - +0.073 ns
+     - ``offset_readback[7]_reg/SCD`` (frozen), ``config_noise_table[170]_reg/SCD`` (ECO)
    * - chip pixel outputs, func, setup and hold
-     - +2.034 ns, +1.065 ns
-     - +2.022 ns, +1.064 ns
-     - pix_out_data[8] and pix_out_fv
+     - +2.044 ns, +1.046 ns
+     - +2.038 ns, +1.046 ns
+     - pix_out_data[8] at slow and pix_out_fv at fast
    * - chip pixel inputs, func, setup and hold
-     - +0.954 ns, +0.413 ns
-     - +0.979 ns, +0.403 ns
-     - pix_in_data[0] at slow and pix_in_data[10] at fast (ECO chip)
+     - +0.516 ns, +0.900 ns
+     - +0.520 ns, +0.899 ns
+     - pix_in_data[1] at slow and pix_in_data[6] at fast
    * - flat timing, func slow setup
-     - +0.081 ns
-     - +0.076 ns
+     - +0.045 ns
+     - +0.043 ns
      - RG1's A_ADDR[4]
    * - flat timing, worst hold
-     - +0.065 ns, shift fast
-     - +0.062 ns, shift fast
-     - ``u_core/u_frame_control/pending_est_enable_reg/D``
+     - +0.070 ns, fast in every mode
+     - +0.073 ns, fast in every mode
+     - ``u_core/offset_readback[7]_reg/SCD`` (frozen), ``u_core/config_noise_table[170]_reg/SCD`` (ECO)
 
-The ECO column comes from the second ECO route. In release 1.0 the partition's worst setup slack is +0.060 ns, again at RG1's A_ADDR[4], and its worst hold slack +0.048 ns in the test modes at the fast corner, at ``u_frame_control/u_input_overflow_sync/stage1_reg/D`` (+0.047 ns and +0.041 ns in the ECO partition). The frozen chip's pixel inputs meet setup by +0.623 ns at pix_in_data[3] and hold by +0.541 ns, and its outputs setup by +1.975 ns and hold by +1.209 ns. Flat timing of release 1.0 gives +0.101 ns of setup and +0.052 ns of hold on the frozen levels and +0.088 ns and +0.045 ns on the ECO levels. The partition's worst setup and hold slack are what is left after the 3% setup uncertainty (0.283 ns of the core clock's period), the 50 ps hold uncertainty and 5% OCV, so they are margins beyond those the specification requires, and both sit in the partition (RG1's address at the north edge row, and the pixel input at the west edge).
+The partition's worst setup and hold slack are what is left after the 3% setup uncertainty (0.283 ns of the core clock's period), the 50 ps hold uncertainty and 5% OCV, so they are margins beyond those the specification requires. The worst setup path runs through four hold delay cells that hold the macro's input against its early clock, so it pays for the SRAM clock lead below.
 
-The SRAM clock pins were planned to lead the registers around them by about 0.8 ns. As routed on the sixth route, the lead over the registers on the macros' paths is 1.303 ns at the slow corner and 0.566 ns at the fast corner (1.308 ns and 0.564 ns in the black-level ECO). The tree stage set the lead from placement estimates, and the routed register trees arrive about 0.4 ns later at the slow corner. Every path into a macro input therefore has about 0.5 ns less setup margin at the slow corner than the plan gave it, and the worst setup paths of the table above, both at RG1's address, are such paths.
+The SRAM clock pins were planned to lead the registers around them by about 0.8 ns. In release 1.1 the lead over the registers on the macros' paths is 1.364 ns at the slow corner and 0.586 ns at the fast corner (1.364 ns and 0.583 ns in the black-level ECO). The tree stage set the lead from placement estimates, and the routed register trees arrive about 0.4 ns later at the slow corner. Every path into a macro input therefore has about 0.5 ns less setup margin at the slow corner than the plan gave it, and the worst setup paths of the table above, both at RG1's address, are such paths. Closing the lead is left for a later revision.
 
 Layout checks
 -------------
 
-Each level's limits set ``density = true`` under ``[decks]``, so both runs check the kit's density rules after fill. Each level's configuration also sets ``extra_rules = false``, which the sign-off command applies only to a design of over 10,000 cells, as its release bars do. The partition is above that, so its own run leaves the kit's extra rules out. The chip's netlist has 149 cells with the partition as one macro, so the chip's run takes the extra rules. When the partition's own report says PASS, as on the sixth route and the second ECO route, the chip's DRC takes the partition as a checked black box and runs the extra rules on the top's own layout only (31 MB of GDS). A configuration of its own, ``signoff/flambeau_core_extra_drc.toml``, runs the partition's DRC with the extra rules as well (``signoff run ... --only drc``), and found no marker on the twin build of ``47cfec6`` or on the recorded build of ``823cc5c``. The first ECO route's chip run, which had an open partition report and so read the whole 130 MB GDS with them, was ended after 3 hours. Markers where a kit bond pad meets its own I/O cell (the Pad.fR rules) are noted by the command and not counted.
+Each level's limits set ``density = true`` under ``[decks]``, so both runs check the kit's density rules after fill. Each level's configuration also sets ``extra_rules = false``, which the sign-off command applies only to a design of over 10,000 cells, as its release bars do. The partition is above that, so its own run leaves the kit's extra rules out. The chip's netlist has 149 cells with the partition as one macro, so the chip's run takes the extra rules. When the partition's own report says PASS, as in release 1.1, the chip's DRC takes the partition as a checked black box and runs the extra rules on the top's own layout only (31 MB of GDS). A configuration of its own, ``signoff/flambeau_core_extra_drc.toml``, runs the partition's DRC with the extra rules as well (``signoff run ... --only drc``), and found no marker on the twin build of ``47cfec6`` or on the recorded build of ``823cc5c``, whose layout release 1.1 rebuilt. Release 1.1 itself did not run it. The first ECO route's chip run, which had an open partition report and so read the whole 130 MB GDS with them, was ended after 3 hours. Markers where a kit bond pad meets its own I/O cell (the Pad.fR rules) are noted by the command and not counted.
 
-Both partitions and both chips pass DRC and LVS. We also check the chip's GDS with a stricter antenna deck that counts a diode only on the layers that join it. The sixth route's chip, the second ECO route's chip and both chips of the recorded build give no marker there. Since the recorded build the antenna stage also gives a diode to every gate above 90% of the kit's limit, because the router's check leaves Metal1 out of the cumulative ratio and stopped a gate at 199.68 that the deck read as 200.63.
+Both partitions and both chips pass DRC and LVS. We also check the chip's GDS with a stricter antenna deck that counts a diode only on the layers that join it. Both chips of release 1.1 give no marker there, as did both chips of the recorded build. Since the recorded build the antenna stage also gives a diode to every gate above 90% of the kit's limit, because the router's check leaves Metal1 out of the cumulative ratio and stopped a gate at 199.68 that the deck read as 200.63.
 
 Test mode
 ---------
@@ -208,7 +208,7 @@ scan_mode and scan_en on the south edge select the mode, and both are static in 
      - 1
      - 0
 
-In both test modes the clock multiplexers give every register core_clk, which the tester drives at 25 MHz. scan_mode bypasses the reset synchronizers and masks both soft resets, and the tester must hold rst_n high through every capture. The 12 scan chains enter on pix_in_data[11:0] and leave on pix_out_data[11:0]. Each holds 496 or 497 flip-flops, and the shift simulation passes through all of them in 1,137 cycles on the sixth route and on the ECO netlist, which adds no flip-flop.
+In both test modes the clock multiplexers give every register core_clk, which the tester drives at 25 MHz. scan_mode bypasses the reset synchronizers and masks both soft resets, and the tester must hold rst_n high through every capture. The 12 scan chains enter on pix_in_data[11:0] and leave on pix_out_data[11:0]. Each holds 496 or 497 flip-flops, and the shift simulation passes through all of them in 1,137 cycles on release 1.1's partition and on its ECO netlist, which adds no flip-flop.
 
 The tester changes every input 1.0 to 10.0 ns after the rising edge of core_clk, and samples every output, pix_out_clk included, 10.0 ns before the next rising edge. The chip's sign-off gives:
 
@@ -216,27 +216,27 @@ The tester changes every input 1.0 to 10.0 ns after the rising edge of core_clk,
    :header-rows: 1
 
    * - Item, shift and capture
-     - Sixth route
-     - Black-level ECO, second route
+     - Release 1.1, frozen
+     - Release 1.1, ECO
    * - output setup, slow (pix_out_clk)
-     - +0.939 ns through the views, +0.687 ns in flat timing
-     - +0.890 ns through the views, +0.634 ns in flat timing
-   * - input setup, slow (pix_in_data[0])
-     - +5.860 ns
-     - +5.912 ns
+     - +0.951 ns through the views, +0.700 ns in flat timing
+     - +0.918 ns through the views, +0.665 ns in flat timing
+   * - input setup, slow (pix_in_data[4])
+     - +5.588 ns
+     - +5.619 ns
    * - input hold, fast (pix_in_data[10])
-     - +1.221 ns
-     - +1.192 ns
+     - +1.484 ns
+     - +1.464 ns
    * - output hold, fast (pix_out_clk)
-     - +2.726 ns
-     - +2.750 ns
+     - +2.723 ns
+     - +2.741 ns
 
 In the test modes pix_out_clk is a copy of the test clock that the tester reads as data. Its falling edge, launched by the falling edge of core_clk at half the period, is the output with the least margin, because the pad takes 4.1 ns to drive the load. These figures assume that the tester loads every output with the board's 10 pF and gives every input the same transition as the board. A heavier tester load, an earlier strobe or a longer high phase of core_clk comes out of the output setup margin. The flat figure is the closer one, because a view's scalar arcs cannot carry the slow transition that the core_clk pad gives the partition's clock pin.
 
 Hand-off items
 --------------
 
-``make handoff`` builds whatever is missing, the ECO included, and gathers the items into ``build/handoff/``, one folder for each revision. ``build/handoff/MANIFEST`` lists every file with its SHA-256 checksum and size in bytes. ``make signoff`` ends with the same target, so a release run hands off from the layouts that it judged. The hand-off of release 1.0 holds layouts that fail one slew limit, as stated at the start of these notes.
+``make handoff`` builds whatever is missing, the ECO included, and gathers the items into ``build/handoff/``, one folder for each revision. ``build/handoff/MANIFEST`` lists every file with its SHA-256 checksum and size in bytes. ``make signoff`` ends with the same target, so a release run hands off from the layouts that it judged. The hand-off of release 1.1 holds the layouts that it signed off.
 
 .. list-table::
    :header-rows: 1

@@ -166,5 +166,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off; extra rules 0 inside the partition; strict antenna deck 0 on both chips
      - 42,499 (frozen), 42,731 (ECO)
      - recorded-build.rst
+   * - release 1.1: ``make signoff`` in a fresh clone beside the locked limits, empty build folder
+     - 0b15409
+     - GDS of both revisions, ``signoff run --release`` on all four levels, own scripts, hand-off; all 64 stage files equal the recorded build's; SIGNOFF PASS under ``--release`` at all four levels, own scripts pass
+     - +0.0067 (partition), +0.0008 (ECO partition), +0.516 (chip, pixel input)
+     - 0.00
+     - +0.070 (fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (all four levels); strict antenna deck 0 on both chips
+     - 42,499 (frozen), 42,731 (ECO)
+     - release-1.1.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.
