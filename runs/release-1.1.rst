@@ -206,7 +206,7 @@ Hand-off
 - eight of the fourteen timing views, in which ``write_timing_model`` wrote the setup arcs of rst_n against core_clk and ring_clk in the other order. Sorted by line the files are equal, so they hold the same arcs and values;
 - the integration notes.
 
-The integration notes in the hand-off folder are those of commit ``0b15409``, which still gave release 1.0's figures. The notes were brought up to release 1.1 in the commit of this record, so the hand-off must be gathered again (``make handoff``) to carry them.
+The integration notes that the release gathered were those of commit ``0b15409``, which still gave release 1.0's figures. The notes were brought up to release 1.1 in commit ``775b16f``. The release's clone was then moved to that commit and ``make handoff`` run again on the release's build folder: it rebuilt no stage, and the new manifest differs from the release's in one line, the integration notes (checksum 69498beb..., 18,672 bytes). The other 41 files are those that the release judged.
 
 What failed or went unchecked
 -----------------------------
@@ -216,4 +216,4 @@ What failed or went unchecked
 - The kit's extra DRC rules inside the partition and flat timing with the kit's Liberty 0.1.4 were not part of the release. Both ran on the recorded build, whose layout this release rebuilt: no marker, and -0.281 ns of func slow setup at TC3's A_DIN[29] under 0.1.4 (``recorded-build.rst``).
 - ``make check-clock-skew`` counted 18 registers in the pix_in group at the fast corner in func (26 in the recorded build's run, on the same layout), and 18 or 22 in the test modes. Its path search does not repeat its register count at the fast corner. Every count passed, 0.116 to 0.123 ns from the mean against limits of 0.606 ns and 1.2 ns.
 - In the ECO partition the clock root's input ``u_test_clock_root/A`` has the least slew margin, 0.918 ns against 1 ns at slow. The core_clk net keeps its route through the ECO, but its extracted capacitance rises from 195.5 fF to 212.1 fF beside the ECO's new wires and fill, and the core clock arrives 54 ps later at slow.
-- The hand-off folder carries the integration notes of commit ``0b15409`` (above).
+- The hand-off folder was gathered a second time at ``775b16f`` for the integration notes (above).

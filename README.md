@@ -51,13 +51,12 @@ Closed:
 - The partition flow from synthesis through scan stitching, the spare-cell pool beside RG0 and RG1, clock trees, hold repair, routing with decap cells, a two-round repair, the drive rounds and an antenna stage at the SRAM pins and at gates near the limit on the routed database, fill, GDS and the hand-off views, and the chip flow from the pad ring to GDS with seal ring and fill.
 - The black-level ECO (`runs/eco.rst`, `runs/eco-second-route.rst`): patches in `eco/` for the RTL, the model and the bench's cases, and `make eco` from the patched copy to the ECO partition's GDS and views and the chip around it. The spare pool could not meet the slew and setup limits, so the patch is 94 gates and 127 buffers of new cells and 11 diodes, an all-layer ECO.
 - `make signoff` rebuilds all four levels from a clean clone, runs `signoff run --release` on each and the own scripts on the frozen and the ECO levels, and ends with `make handoff`, which gathers the GDS, LEF, Liberty, netlists, SPEF, SDC, ECO databases, pad list and integration notes of both revisions into `build/handoff/` with a manifest of checksums and sizes. Release 1.1 ran it in 4 hours 44 minutes.
-- Sign-off of release 1.1 (`runs/release-1.1.rst`): SIGNOFF PASS under `--release` at flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, with `lock` and `record` judged, and the ECO chip's `[frozen]` passing all seven items.
+- Sign-off of release 1.1 (`runs/release-1.1.rst`): SIGNOFF PASS under `--release` at flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, with `lock` and `record` judged, and the ECO chip's `[frozen]` passing all seven items. Its hand-off folder (42 files) was gathered again at commit `775b16f` from the same build, so that it carries the updated integration notes.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and insertion delay at the port registers, the pad list check, flat timing, the antenna deck with a diode counted only on the layers that join it, the build times in blanking, the ECO chip against the frozen chip, and the floorplan and spare-cell check in CI. All pass on both revisions of release 1.1.
 - A repeatable build: fresh clones of one commit give equal DEF for every stage database, equal GDS geometry, netlists and SPEF bodies through both chips (`make compare-builds COMPARE_B=...`, seen to fail on two builds whose hold stages differ; `runs/repeatable-build.rst`, `runs/recorded-build.rst`). Release 1.1 built all 64 stage files equal to the recorded build's. The specification's flow section gives each stage's thread count and why.
 
 Open:
 - `signoff/pending` is empty, and no sign-off item is open on release 1.1.
-- The hand-off folder that release 1.1 gathered holds the integration notes of its own commit, written before the release, which still give release 1.0's figures. `make handoff` at this commit gathers the same layouts with the current notes.
 - The margin and revision work that waited for a signed-off release: the SRAM clock lead, the thin setup margin that follows from it, flat timing under the kit's Liberty 0.1.4 and a spare pool where a later metal-only change would need it (below).
 
 Weaknesses seen but not failing:
