@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is one ``make signoff`` in a fresh clone of commit ``0b15409``, placed beside the locked limits so that ``lock`` is judged, with an empty build folder. It rebuilt every level from the checkout, ran ``signoff run --release`` on flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, ran the project's own scripts on the frozen and the ECO levels, and gathered the hand-off folder. It started at 03:50 UTC on 2026-12-26, at the start of a session, with nothing else running on the machine apart from the reads listed under "The same layout as the recorded build".
+Release 1.1 is one ``make signoff`` in a fresh clone of commit ``0b15409``, placed beside the locked limits so that ``lock`` is judged, with an empty build folder. It rebuilt every level from the checkout, ran ``signoff run --release`` on flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, ran the project's own scripts on the frozen and the ECO levels, and gathered the hand-off folder. It started at 03:50 UTC on 2026-12-26, at the start of a session, with nothing else running on the machine apart from the reads of its results described under "The same layout as the recorded build" (the comparison at 4 threads, and the layout picture at 2 threads from 06:40 to 06:55).
 
 It ended at 08:34 UTC after 4 hours 44 minutes with exit status 0, and every level gives SIGNOFF PASS under ``--release``, with ``lock`` and ``record`` judged, so release 1.1 is signed off. Every own script passes on both revisions, the ECO chip's ``[frozen]`` passes all seven items, and ``signoff/pending`` is empty. The release rebuilt the layout of the recorded build in all 64 stage files, and every figure that the four runs measured equals the recorded build's, the RTL simulation's run time aside. The hand-off folder holds 42 files. At most 22 GB were resident in one process.
 
