@@ -14,6 +14,11 @@ set db [ord::get_db]
 read_spef -corner slow $::env(CORE_BUILD_DIR)/[file rootname $stage_input].spef
 read_spef -corner fast $::env(CORE_BUILD_DIR)/[file rootname $stage_input].spef
 
+# The timer builds its graph here, because a pin's arrival property read
+# before any timing report crashed the tool
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
 # TARGET
 # The lead is the specification's 0.8 ns at the slow corner. Each buffer in
 # front moves it about 0.15 ns, and a round leaves a macro alone within half
@@ -68,7 +73,7 @@ proc delay_buffers { buffer } {
   }
 }
 
-set leads [macro_leads]
+# Cells that the round sizes or moves are found against this snapshot
 remove_fillers
 global_route -start_incremental
 set place_before {}
@@ -76,8 +81,33 @@ foreach inst [$block getInsts] {
   dict set place_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# CORE CLOCK BALANCE
+# The tree stage balanced the branches on estimated wires, and the routed
+# wires move them again: the first build with that balance read 0.45 ns of
+# skew at the slow corner after routing, against 0.22 ns on estimates. Each
+# round takes one more balance step on the routed wires. It runs before the
+# leads are measured, since a branch that it sizes moves the registers of a
+# macro's paths too, and leads measured before it swung by up to 0.2 ns from
+# round to round.
+source $::env(CORE_ROOT)/flow/core/tree_balance.tcl
+set core_arrivals {}
+foreach inst [$block getInsts] {
+  if { [string match u_clock_leaf_* [$inst getName]] } {
+    foreach pin [get_pins -of_objects [get_nets [$inst getName]_net] -filter "direction==input"] {
+      lappend core_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+}
+puts [format "Core clock: %d registers, min %.3f max %.3f ns, skew %.3f ns" [llength $core_arrivals] \
+  [tcl::mathfunc::min {*}$core_arrivals] [tcl::mathfunc::max {*}$core_arrivals] \
+  [expr { [tcl::mathfunc::max {*}$core_arrivals] - [tcl::mathfunc::min {*}$core_arrivals] }]]
+set balanced [balance_pass [$block findInst u_clock_root] 1]
+puts "Lead: $balanced core clock buffers sized"
+
+set leads [macro_leads]
+
 # ADJUSTMENT
-set changed 0
+set changed_macros 0
 set touched {}
 set added 0
 set removed 0
@@ -139,30 +169,10 @@ dict for {macro figure} $leads {
       continue
     }
   }
-  incr changed
+  incr changed_macros
 }
-puts "Lead: $added buffers added, $removed taken out, at $changed macros"
-
-# CORE CLOCK BALANCE
-# The tree stage balanced the branches on estimated wires, and the routed
-# wires move them again: the first build with that balance read 0.45 ns of
-# skew at the slow corner after routing, against 0.22 ns on estimates. Each
-# round takes one more balance step on the routed wires.
-source $::env(CORE_ROOT)/flow/core/tree_balance.tcl
-set core_arrivals {}
-foreach inst [$block getInsts] {
-  if { [string match u_clock_leaf_* [$inst getName]] } {
-    foreach pin [get_pins -of_objects [get_nets [$inst getName]_net] -filter "direction==input"] {
-      lappend core_arrivals [get_property $pin arrival_max_rise]
-    }
-  }
-}
-puts [format "Core clock: %d registers, min %.3f max %.3f ns, skew %.3f ns" [llength $core_arrivals] \
-  [tcl::mathfunc::min {*}$core_arrivals] [tcl::mathfunc::max {*}$core_arrivals] \
-  [expr { [tcl::mathfunc::max {*}$core_arrivals] - [tcl::mathfunc::min {*}$core_arrivals] }]]
-set balanced [balance_pass [$block findInst u_clock_root] 1]
-puts "Lead: $balanced core clock buffers sized"
-incr changed $balanced
+puts "Lead: $added buffers added, $removed taken out, at $changed_macros macros"
+set changed [expr { $balanced + $changed_macros }]
 
 # ROUND RESULT
 proc write_changed { count } {
