@@ -112,11 +112,11 @@ CORE_LEAD = ( input=5_2_route.odb; round=1; \
     rm -f $(CORE_BUILD)/5_2_lead_$$round.odb $(CORE_BUILD)/5_2_lead_$$round.changed; \
     $(call CORE_LEAD_ROUND,$$input,5_2_lead_$$round.odb,$$round) || exit 1; \
     changed=$$(cat $(CORE_BUILD)/5_2_lead_$$round.changed) || exit 1; \
-    echo "lead: round $$round changed $$changed macro clocks"; \
+    echo "lead: round $$round changed $$changed tree buffers and macro clocks"; \
     if [ -f $(CORE_BUILD)/5_2_lead_$$round.odb ]; then input=5_2_lead_$$round.odb; fi; \
     if [ "$$changed" -eq 0 ]; then break; fi; \
     if [ $$round -ge $(CORE_LEAD_ROUNDS) ]; then \
-      echo "lead: round $$round still changed macro clocks, and no further round runs"; break; fi; \
+      echo "lead: round $$round still changed the clocks, and no further round runs"; break; fi; \
     round=$$((round + 1)); \
   done; \
   cp $(CORE_BUILD)/$$input $(CORE_BUILD)/5_2_lead.odb )

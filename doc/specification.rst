@@ -872,9 +872,11 @@ Synthesis gives each enable one clock gate, and the largest gates clocked 558 an
 
 Branch points stand at the centre of the loads they serve. A set of loads is halved where a macro parts them, at a gap of 80 um or more between 10% and 90% of the loads, so that no branch point has loads on both sides of a macro. Otherwise it is halved at the widest gap of 40 um or more near the median, or else at the median of its longer side. A centre that falls inside a macro moves to the nearest of the branch's own loads. A set of at most eight clusters within 200 um is reached through a chain of single branch points down to the lowest level, so that every register has the same number of cells.
 
-Equal numbers of cells do not give equal delays, since a branch that runs around a macro has longer wires and a branch point with four loads is slower than one with one. After the tree is built, up to six passes on estimated wires weaken cells from the top down: at every branch point, a branch whose registers arrive on average more than 0.03 ns before those of the latest sibling branch gets its first buffer one size weaker (sg13g2_buf_16 to sg13g2_buf_8 to sg13g2_buf_4), or, after a head buffer or a clock gate, its leaf buffer. A buffer with more than one load stays at sg13g2_buf_8 or stronger. The estimated wires do not tell the routed ones: one build balanced to 0.22 ns on estimates read 0.45 ns routed. The stage after detailed routing therefore repeats the balance on the extracted wires, one step a round beside the SRAM leads, and there a branch more than 0.03 ns after the mean of its siblings also gets a weakened buffer one size stronger again. In the committed build four rounds took the skew from 0.46 ns to 0.23 ns.
+Equal numbers of cells do not give equal delays, since a branch that runs around a macro has longer wires and a branch point with four loads is slower than one with one. After the tree is built, up to six passes on estimated wires weaken cells from the top down: at every branch point, a branch whose registers arrive on average more than 0.03 ns before those of the latest sibling branch gets its first buffer one size weaker (sg13g2_buf_16 to sg13g2_buf_8 to sg13g2_buf_4), or, after a head buffer or a clock gate, its leaf buffer. A buffer with more than one load stays at sg13g2_buf_8 or stronger. The estimated wires do not tell the routed ones: one build balanced to 0.22 ns on estimates read 0.45 ns routed. The stage after detailed routing therefore repeats the balance on the extracted wires, one step a round ahead of the SRAM leads, and there a branch more than 0.03 ns after the mean of its siblings also gets a weakened buffer one size stronger again. In the committed build four rounds took the skew from 0.46 ns to 0.23 ns.
 
 The ring tree is built the same way from its clock multiplexer.
+
+The pixel tree is the tree builder's. Its tree is laid over the whole core, and some of its buffers and the wire buffers on its long nets stand far from their registers. After the tree stage the loads of such a net that lie more than 200 um from its driver move to a sg13g2_buf_8 at their centre, one for each group of loads within 200 um of one another. In the build of commit ``2963a50`` the rule passed over the wire buffers, and a wire buffer drove six capture registers 790 um away around LB0 with 144 ps of clock slew at the typical corner. With the wire buffers' nets included and the loads grouped, no register's clock driver stands more than 160 um from it at placement (run "twin build of the new clock trees").
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -887,7 +889,7 @@ The lead is set by the macros' input paths. At the slow corner it is 0.8 ns:
 * Address, data, enable and write-enable inputs lose the lead from their setup. The longest of them, from the curve builder into the curve banks, had under 0.5 ns at the lead of 1.36 ns.
 * The inputs' hold times at the slews of this layout are 0.98 to 1.03 ns (A_DIN) at the slow corner, and up to 1.38 ns (A_ADDR) for the slowest clock transition in the macros' tables. An input driven straight from a register, with 0.3 to 0.45 ns of clock to output, keeps about 0.1 ns of hold at the slow corner at a lead of 0.8 ns and none at 0.65 ns. This sets the lower end of the lead, and the hold stage adds delay in front of any input that still misses. At the fast corner the lead is about 0.36 ns against hold times of 0.43 to 0.64 ns, with 0.13 ns of clock to output.
 
-One lead serves all ten macros. The tree stage chooses each macro's tap for 0.9 ns against the registers on that macro's own paths, and takes a tap that arrives late only where no earlier one lies within 1 mm of the clock pin, since the stage after detailed routing adds delay more easily than it takes it away. A wire over 500 um from the tap gets a second buffer at its middle, so that its slew at the pin stays well inside the clock slew limit. That stage measures each macro's lead at the slow corner on the extracted routing and puts sg13g2_buf_2 cells in front of its clock buffer, about 0.15 ns each, or takes them out, until every lead is within 0.08 ns of 0.8 ns, in up to four rounds, and routes again only the nets that it touched. ``make check-clock-skew`` requires each lead within 0.15 ns of the target in the sign-off layout.
+One lead serves all ten macros. The tree stage chooses each macro's tap for 0.9 ns against the registers on that macro's own paths, and takes a tap that arrives late only where no earlier one lies within 1 mm of the clock pin, since the stage after detailed routing adds delay more easily than it takes it away. A wire over 500 um from the tap gets a second buffer at its middle, so that its slew at the pin stays well inside the clock slew limit. That stage measures each macro's lead at the slow corner on the extracted routing, after the round's balance step, because a branch that the step sizes moves the registers on a macro's paths as well. With the leads measured before the step, one build's leads swung by up to 0.2 ns from round to round. It then puts sg13g2_buf_2 cells in front of its clock buffer, about 0.15 ns each, or takes them out, until every lead is within 0.08 ns of 0.8 ns, in up to four rounds, and routes again only the nets that it touched. ``make check-clock-skew`` requires each lead within 0.15 ns of the target in the sign-off layout.
 
 Test clock
 ~~~~~~~~~~

@@ -59,12 +59,40 @@ puts "Buffers at distant gated leaves: $leaf_buffers"
 # buffer drove a register 400 um away with 206 ps of slew at the typical
 # corner, and a pixel tree buffer drove capture registers 1.2 mm away with
 # 287 ps, where 150 ps is the limit. The loads of a tree net that lie more
-# than 200 um from its driver move to a buffer at their centre.
+# than 200 um from its driver move to a buffer at their centre, one buffer for
+# each group of loads within 200 um of one another, since one buffer between
+# two groups on either side of LB0 left a wire of 430 um to one of them. The
+# buffers that the tree builder puts on its own long nets count as tree
+# drivers too: in the first build of the pixel tree alone, wire15223 drove six
+# capture registers 790 um away around LB0 with 144 ps at the typical corner.
+proc load_groups { pins reach } {
+  set groups {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set near 0
+      foreach member $group {
+        lassign [[$member getInst] getLocation] member_x member_y
+        if { abs($x - $member_x) + abs($y - $member_y) <= $reach } {
+          set near 1
+          break
+        }
+      }
+      if { $near } {
+        set joined [concat $joined $group]
+      } else {
+        lappend rest $group
+      }
+    }
+    set groups [lappend rest [concat $joined [list $pin]]]
+  }
+  return $groups
+}
+
 set far_buffers 0
 foreach net [[ord::get_db_block] getNets] {
-  if { ![string match clknet_* [$net getName]] } {
-    continue
-  }
   set driver NULL
   foreach pin [$net getITerms] {
     if { [$pin isOutputSignal] } {
@@ -74,10 +102,12 @@ foreach net [[ord::get_db_block] getNets] {
   if { $driver == "NULL" } {
     continue
   }
+  if { ![string match clknet_* [$net getName]] &&
+       !([$net getSigType] == "CLOCK" && [string match wire* [[$driver getInst] getName]]) } {
+    continue
+  }
   lassign [[$driver getInst] getLocation] driver_x driver_y
   set far {}
-  set x 0
-  set y 0
   foreach pin [$net getITerms] {
     set load [$pin getInst]
     lassign [$load getLocation] load_x load_y
@@ -86,25 +116,31 @@ foreach net [[ord::get_db_block] getNets] {
       continue
     }
     lappend far $pin
-    incr x $load_x
-    incr y $load_y
   }
-  if { [llength $far] == 0 } {
-    continue
+  set index 0
+  foreach group [load_groups $far [expr { 200 * $dbu }]] {
+    set name "[$net getName]_far[expr { $index > 0 ? "_$index" : "" }]"
+    incr index
+    set x 0
+    set y 0
+    foreach pin $group {
+      lassign [[$pin getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
+    set far_net [odb::dbNet_create [ord::get_db_block] $name]
+    $far_net setSigType CLOCK
+    $buffer setLocation [expr { $x / [llength $group] }] [expr { $y / [llength $group] }]
+    $buffer setPlacementStatus PLACED
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $far_net
+    }
+    [$buffer findITerm X] connect $far_net
+    [$buffer findITerm A] connect $net
+    incr far_buffers
   }
-  set name "[$net getName]_far"
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] ${name}_buffer]
-  set far_net [odb::dbNet_create [ord::get_db_block] $name]
-  $far_net setSigType CLOCK
-  $buffer setLocation [expr { $x / [llength $far] }] [expr { $y / [llength $far] }]
-  $buffer setPlacementStatus PLACED
-  foreach pin $far {
-    $pin disconnect
-    $pin connect $far_net
-  }
-  [$buffer findITerm X] connect $far_net
-  [$buffer findITerm A] connect $net
-  incr far_buffers
 }
 puts "Buffers at distant clock loads: $far_buffers"
 
