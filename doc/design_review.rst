@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the build of the new plan, since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +131,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The lead stage could only take out buffers that it had added, so a macro whose routed lead came out short stayed short, was still counted as changed, and two more rounds ran on an unchanged database. A tap chosen against all core registers can miss a macro's own registers by 0.1 ns.
      - serious
      - The tree stage picks each tap against the registers on that macro's own paths, for 0.9 ns, so the routed stage only adds delay. A macro counts as changed only when a buffer goes in or out.
-     - ``make check-clock-skew`` judges each macro's lead at the slow corner within 0.15 ns of 0.8 ns on the final layout. The lead stage prints each macro's lead in every round. In the committed flow's partition the leads read 0.753 to 0.895 ns after the stage
+     - ``make check-clock-skew`` judges each macro's lead at the slow corner within 0.15 ns of 0.8 ns on the final layout. The lead stage prints each macro's lead in every round. In the twin build of commit 2963a50 the final partition's leads read 0.733 to 0.849 ns (0.707 to 0.849 ns after the ECO)
    * - CR-2
      - One sg13g2_buf_2 in front of a sg13g2_buf_16 takes 0.14 to 0.17 ns at the slow corner, more than twice the window of 0.06 ns, so a lead 0.08 ns long would swing past the target and back in each round.
      - minor
      - The step is reckoned at 0.15 ns and the window is half a step, 0.08 ns.
-     - the lead stage's rounds in the build log, which end when a round changes nothing
+     - the lead stage's rounds in the build log. In the twin build of commit 2963a50 no macro changed from the third round on, and every lead stayed within 0.08 ns, while the stage's balance step still sized 32 and 22 tree buffers in rounds 3 and 4
    * - CR-3
      - The lead stage edited the netlist before it started the incremental global route, so the nets of a removed buffer kept no guides. A trial on the release 1.1 layout ended with 6 nets unrouted.
      - serious
@@ -146,7 +146,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The hold repairs after the tree, after global routing and on the routed wires ran without a setup margin, so they could take back the setup margin that the setup repairs had kept. The last hold step added a delay cell of up to 0.78 ns wherever setup was at least 1 ns.
      - serious
      - Every hold repair keeps 0.3 ns of setup. The last hold step leaves a pin whose setup is under 1.1 ns.
-     - ``signoff`` slack at func slow on both partitions, which must read at least +0.3 ns. A build of the first tree script with these repairs read +0.929 ns in ``signoff`` slack, and hold +0.073 ns at the fast corner
+     - ``signoff`` slack at func slow on both partitions, which must read at least +0.3 ns. The twin build of commit 2963a50 read +0.990 ns (+0.995 ns after the ECO) in ``signoff`` slack under ``--record``, and hold +0.062 ns (+0.057 ns) at the fast corner
    * - CR-5
      - The insertion figure of 0.14 ns a cell was not derived from the kit's cells, which give 0.13 to 0.29 ns each at the slow corner with their wires, and the trunk has one repeater fewer than the text said.
      - minor
@@ -156,7 +156,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Branch points with one load are faster than those with four, and a gated cluster is 0.036 ns slower than an ungated one, so equal cell counts leave about 0.34 ns of skew, above the 0.30 ns target. The first routed build read 0.371 ns.
      - serious
      - Six passes at the tree stage weaken the first buffer of each branch that arrives more than 0.03 ns before its latest sibling, and the stage after detailed routing repeats the balance on the extracted wires, where it may also make a weakened buffer stronger again. Sizing the leaves of late clusters after routing was tried first and raised the skew from 0.362 to 0.401 ns, so it was dropped.
-     - ``make check-clock-skew`` judges the core tree's skew at the slow corner against 0.30 ns. The committed flow's partition read 0.233 ns after the stage on the flow's extraction (run "clock trees of our own")
+     - ``make check-clock-skew`` judges the core tree's skew at the slow corner against 0.30 ns. The twin build of commit 2963a50 read 0.232 ns on its final partition (0.234 ns after the ECO), run "twin build of the new clock trees"
    * - CR-7
      - The lead derivation took the worst entry of the macros' hold tables as typical, misstated the read slack at zero lead and named only the fast corner, while at this layout's slews an input driven straight from a register binds at the slow corner, where a lead of 0.65 ns leaves it no hold.
      - minor
@@ -166,7 +166,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - An SRAM or test clock buffer drives one wire to its pin of any length, and at 1 mm the wire's slew at the pin nears the clock slew limit.
      - minor
      - A tap wire over 500 um gets a second buffer at its middle, and taps over 1 mm from the pin are passed over.
-     - ``signoff`` slew on flambeau_core, and the limit of every clock pin and clock root input 10% inside
+     - ``signoff`` slew and clocks on flambeau_core. In the twin build of commit 2963a50 the worst SRAM clock pin read 0.102 ns at slow, and the worst clock pin of all 144.03 ps of 150 ps at typical, on a pixel capture register that a wire buffer of the pixel tree drove from 790 um away, which the tree stage now gives a buffer of its own
    * - CR-9
      - A clock gate copy joins a register's scan enable net, which the resizer had already split at the kit's fanout limit of 8, and the resizer leaves nets of a constant alone.
      - minor

@@ -863,7 +863,7 @@ We derive the core tree's targets from the floorplan and the kit's clock cells.
 * Every register has the same number of cells, so the skew comes from the lengths of the branches, which run up to 900 um where a branch goes around a macro and 100 um elsewhere, and from their loads. Unbalanced, the routed tree read 0.37 to 0.45 ns at the slow corner. Sizing the branches' first buffers (below) is needed to reach the target of 0.30 ns at the slow corner, about 3% of the period. At the fast corner the skew is about half.
 * The 5% OCV derate costs a path about 0.1 ns for each nanosecond of clock path that its launch and capture do not share. Two registers under one second-level branch share all but about 0.6 ns and lose 0.06 ns. Two registers under different top branches share only the trunk and lose about 0.2 ns.
 
-In the routed partition of the committed flow (run "clock trees of our own") the core tree reads a mean insertion delay of 2.275 ns and 0.233 ns of skew at the slow corner, and 0.994 ns and 0.124 ns at the fast corner, on the flow's extraction.
+In the final partition of the twin build of commit ``2963a50`` (run "twin build of the new clock trees") the core tree reads a mean insertion delay of 2.217 ns and 0.232 ns of skew at the slow corner, and 0.974 ns and 0.119 ns at the fast corner, on the flow's extraction.
 
 Leaf clusters and clock gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -872,7 +872,7 @@ Synthesis gives each enable one clock gate, and the largest gates clocked 558 an
 
 Branch points stand at the centre of the loads they serve. A set of loads is halved where a macro parts them, at a gap of 80 um or more between 10% and 90% of the loads, so that no branch point has loads on both sides of a macro. Otherwise it is halved at the widest gap of 40 um or more near the median, or else at the median of its longer side. A centre that falls inside a macro moves to the nearest of the branch's own loads. A set of at most eight clusters within 200 um is reached through a chain of single branch points down to the lowest level, so that every register has the same number of cells.
 
-Equal numbers of cells do not give equal delays, since a branch that runs around a macro has longer wires and a branch point with four loads is slower than one with one. After the tree is built, up to six passes on estimated wires weaken cells from the top down: at every branch point, a branch whose registers arrive on average more than 0.03 ns before those of the latest sibling branch gets its first buffer one size weaker (sg13g2_buf_16 to sg13g2_buf_8 to sg13g2_buf_4), or, after a head buffer or a clock gate, its leaf buffer. A buffer with more than one load stays at sg13g2_buf_8 or stronger. The estimated wires do not tell the routed ones: one build balanced to 0.22 ns on estimates read 0.45 ns routed. The stage after detailed routing therefore repeats the balance on the extracted wires, one step a round ahead of the SRAM leads, and there a branch more than 0.03 ns after the mean of its siblings also gets a weakened buffer one size stronger again. In the committed build four rounds took the skew from 0.46 ns to 0.23 ns.
+Equal numbers of cells do not give equal delays, since a branch that runs around a macro has longer wires and a branch point with four loads is slower than one with one. After the tree is built, up to six passes on estimated wires weaken cells from the top down: at every branch point, a branch whose registers arrive on average more than 0.03 ns before those of the latest sibling branch gets its first buffer one size weaker (sg13g2_buf_16 to sg13g2_buf_8 to sg13g2_buf_4), or, after a head buffer or a clock gate, its leaf buffer. A buffer with more than one load stays at sg13g2_buf_8 or stronger. The estimated wires do not tell the routed ones: one build balanced to 0.22 ns on estimates read 0.45 ns routed. The stage after detailed routing therefore repeats the balance on the extracted wires, one step a round ahead of the SRAM leads, and there a branch more than 0.03 ns after the mean of its siblings also gets a weakened buffer one size stronger again. In the twin build of commit ``2963a50`` the rounds found 0.45, 0.28, 0.29 and 0.30 ns of routed skew before their balance steps, and the final partition read 0.232 ns. The balance step still sized 22 buffers in the fourth round, so it has not settled when the stage ends.
 
 The ring tree is built the same way from its clock multiplexer.
 

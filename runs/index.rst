@@ -196,5 +196,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router after the lead stage
      - not counted
      - clock-trees.rst
+   * - twin build of the new clock trees
+     - 2963a50
+     - both partitions and both chips in two clones, 88 stage files equal; ``signoff run --record`` SIGNOFF PASS at all four levels, own scripts pass; clock pin slew 144.03 ps of 150 ps, short of the 10% margin
+     - +0.990 (partition), +0.995 (ECO partition), +0.751 (chip, pixel input)
+     - 0.00
+     - +0.062 (fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (all four levels), extra rules 0 in the partition; strict antenna deck 0 on both chips
+     - 41,226 (frozen), 41,447 (ECO)
+     - clock-tree-twins.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.

@@ -6,9 +6,9 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 The frozen design is the partition and chip that `make` builds from this repository, and the production revision subtracts a per-channel black-level offset from the small-pixel sample as an ECO on the frozen routed database (`make eco`), with sign-off configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. The picture shows the partition of release 1.1, drawn from its database, which gives a file byte for byte equal to the recorded build's picture.
 
-**Release 1.1 is signed off.** One `make signoff` in a fresh clone of commit `0b15409`, beside the locked limits and with an empty build folder (`runs/release-1.1.rst`), rebuilt all four levels and ran `signoff run --release` on each. Every level gives SIGNOFF PASS, and every own script passes on both revisions. The release rebuilt the recorded layout: all 64 stage files equal those of the recorded build (`runs/recorded-build.rst`), and `record` passes at every level against `runs/signoff.csv`. The figures below come from that run at commit `0b15409`.
+**Release 1.1 is signed off.** One `make signoff` in a fresh clone of commit `0b15409`, beside the locked limits and with an empty build folder (`runs/release-1.1.rst`), rebuilt all four levels and ran `signoff run --release` on each. Every level gives SIGNOFF PASS, and every own script passes on both revisions. The release rebuilt the recorded layout: all 64 stage files equal those of the recorded build (`runs/recorded-build.rst`), and `record` passes at every level against the `runs/signoff.csv` of that commit. The figures below come from that run at commit `0b15409`.
 
-**Release 1.2 has not run.** The flow at this commit builds the core and ring clock trees by its own script, takes the SRAM clocks and the test-mode clock inputs from the core tree, sets each SRAM's clock lead again on the routed wires, and keeps 0.3 ns of setup in every repair (specification, Clocking). It no longer builds release 1.1's layout, so `make signoff` at this commit gives a new layout that has not been signed off. The first partition builds of the new flow are in `runs/clock-trees.rst`: the committed flow's routed partition reads 0.233 ns of core clock skew and a mean insertion delay of 2.275 ns at the slow corner, with every SRAM's lead between 0.753 and 0.895 ns, and a build of an earlier tree script with the same repairs read +0.929 ns of setup and +0.073 ns of hold in `signoff` with 520 delay cells in place of 3,008. These are not sign-off figures of a whole build. Until release 1.2 signs off, the figures below and the hand-off are release 1.1's.
+**Release 1.2 has not run.** The flow builds the core and ring clock trees by its own script, takes the SRAM clocks and the test-mode clock inputs from the core tree, sets each SRAM's clock lead again on the routed wires, and keeps 0.3 ns of setup in every repair (specification, Clocking). It no longer builds release 1.1's layout. Two fresh clones of commit `2963a50` built all four levels alike (88 stage files and 14 timing views equal), and `signoff run --record` gave SIGNOFF PASS at all four levels, with every own script passing on both revisions (`runs/clock-tree-twins.rst`). That build meets the targets of release 1.2 but one: setup at func slow is +0.990 ns in the partition and +0.995 ns in the ECO partition, the core tree has 0.232 ns of skew and 2.217 ns of mean insertion delay at slow, every SRAM's lead lies between 0.733 and 0.849 ns, flat timing passes with the kit's Liberty 0.1.4, and the partition holds 441 delay cells in place of 3,008. Its worst clock pin slew, 144.03 ps of 150 ps at a pixel capture register, is short of the 10% margin. Commit `41ce14c` changes the tree stage for it, judged at global routing only, so the committed flow's layout has not been built through or signed off. Until release 1.2 signs off, the figures below and the hand-off are release 1.1's.
 
 Release 1.0 (`runs/release-1.0.rst`, commit `23274df`) stays recorded as it ran: no level passed there. Its partition was not the one recorded, because the timer gave other hold slacks at six threads, and one SRAM data input missed its slew limit. The flow was changed for both causes and for the misses of the twin builds that followed (`runs/repeatable-build.rst`, `runs/recorded-build.rst`).
 
@@ -59,10 +59,13 @@ Closed:
 
 Open:
 - `signoff/pending` is empty, and no sign-off item is open on release 1.1.
-- Release 1.2: the clock trees rebuilt for skew, SRAM clock lead and setup margin, closed under the kit's Liberty 0.1.4 too. The flow is changed (specification, Clocking, and `doc/design_review.rst` CR-1 to CR-9), and its first partition builds are in `runs/clock-trees.rst`. Not yet done: a build of the committed flow through both chips and the ECO, the sign-off record runs, the release run from a clean clone and its hand-off. `make check-clock-skew` now judges the core tree's skew (0.30 ns) and mean insertion delay (2.6 ns) and each SRAM's lead (0.8 ns within 0.15 ns) at the slow corner, and fails on release 1.1's layout, whose tree it reads at 0.695 ns, 3.812 ns and leads of 1.199 to 1.649 ns. `make signoff` now also times both chips flat with the kit's Liberty.
+- Release 1.2: the clock trees rebuilt for skew, SRAM clock lead and setup margin, closed under the kit's Liberty 0.1.4 too. The flow is changed (specification, Clocking, and `doc/design_review.rst` CR-1 to CR-9). The twin build of commit `2963a50` gave SIGNOFF PASS under `--record` at all four levels but missed the clock pin slew margin (above). Not yet done: a twin build and record of the committed flow with the tree stage's fix, the release run from a clean clone and its hand-off. `make check-clock-skew` judges the core tree's skew (0.30 ns) and mean insertion delay (2.6 ns) and each SRAM's lead (0.8 ns within 0.15 ns) at the slow corner, and fails on release 1.1's layout, whose tree it reads at 0.695 ns, 3.812 ns and leads of 1.199 to 1.649 ns. `make signoff` also times both chips flat with the kit's Liberty. `runs/signoff.csv` holds the twin build's figures, so a release of the committed flow needs a new record first.
 - A spare pool where a later metal-only change would need it (below).
 
 Weaknesses seen but not failing:
+- In the twin build of commit `2963a50` the lead stage's balance step did not settle: it still sized 32 and 22 core tree buffers in its third and fourth rounds, while the skew stayed between 0.28 and 0.30 ns on the routed wires and no SRAM lead changed after the second round. The stage ends after four rounds.
+- In the same build the chip's pixel input setup reads +0.751 ns through the partition's timing views and +0.294 ns in flat timing on the same path (pix_in_data[2] into `u_pixel_capture/pair_small[2]_reg`). The 0.46 ns between the two has not been explained.
+- In the same build the pixel tree, which is still the tree builder's, had 0.608 ns of skew at the slow corner, against 0.232 ns for the core tree and 0.248 ns for the ring tree. The port skew check passes at 0.447 ns against 0.606 ns.
 - Setup at func slow is +0.0067 ns in the partition and +0.0008 ns in the ECO partition. The worst path runs from `u_ratio_estimator/build_active_reg` through four hold delay cells into RG1's A_ADDR[4], so it pays for the SRAM clock lead below. Flat timing of the chip reads +0.045 ns there, and +0.043 ns on the ECO chip.
 - The SRAM clock pins lead the registers on their paths by 1.364 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
 - The kit holds a later revision of the standard-cell Liberty (0.1.4) than the flow's platform (0.1.3), which the flow, `signoff` and the flat timing script read. Timed flat with the kit's revision (`make check-flat-timing-eco FLAT_LIBERTY=kit`), the recorded build's ECO chip, whose layout release 1.1 rebuilt, reads -0.281 ns of func slow setup at `u_core/u_tone_map/u_tc3/u_macro/A_DIN[29]`, and every other mode and corner passes (`runs/recorded-build.rst`). It was not run in the release.
