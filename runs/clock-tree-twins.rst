@@ -117,7 +117,7 @@ The targets of release 1.2
      - the same
      - met
    * - ECO on the new frozen database, ``[frozen]`` and goals
-     - 
+     - not applicable
      - ``[frozen]`` 7 of 7 and goals 8 of 8 at the ECO chip, ``[frozen]`` 6 of 6 and goals 7 of 7 at the ECO partition
      - met
 
