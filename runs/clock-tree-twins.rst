@@ -203,6 +203,6 @@ Not checked or not met
 ----------------------
 
 - The clock pin slew target is missed on this build (above). Its fix is in the flow and has been judged at global routing only.
-- The chip's pixel input setup reads +0.751 ns through the partition's timing views and +0.294 ns in flat timing on the same pin. The cause of the 0.46 ns between the two has not been looked into.
+- The chip's pixel input setup reads +0.751 ns through the partition's timing views and +0.294 ns in flat timing on the same path. A flat session of mode func at the slow corner with a path report (the flat timing script with ``report_checks`` added, run once outside make) shows the cause. The pad drives the partition's pix_in_data[2] with a transition of 0.86 ns, while the partition's constraints model the pad as a sg13g2_buf_2, which gives the port 0.058 ns. The hold cell at the port (``hold15652``, sg13g2_dlygate4sd3_1) then takes 1.261 ns against 0.691 ns in the partition, and the pixel clock multiplexer 0.708 ns against 0.501 ns. The data path inside the partition is 5.303 ns and the clock path 2.181 ns, so the path needs a setup arc of about 3.45 ns, where the view gives 2.874 ns at that transition. The partition's constraints and the views are unchanged.
 - The lead stage's balance step does not settle within its four rounds (above).
 - The ECO partition's SRAM input slews were not timed on their own.

@@ -64,7 +64,7 @@ Open:
 
 Weaknesses seen but not failing:
 - In the twin build of commit `2963a50` the lead stage's balance step did not settle: it still sized 32 and 22 core tree buffers in its third and fourth rounds, while the skew stayed between 0.28 and 0.30 ns on the routed wires and no SRAM lead changed after the second round. The stage ends after four rounds.
-- In the same build the chip's pixel input setup reads +0.751 ns through the partition's timing views and +0.294 ns in flat timing on the same path (pix_in_data[2] into `u_pixel_capture/pair_small[2]_reg`). The 0.46 ns between the two has not been explained.
+- In the same build the chip's pixel input setup reads +0.751 ns through the partition's timing views and +0.294 ns in flat timing on the same path (pix_in_data[2] into `u_pixel_capture/pair_small[2]_reg`). In flat timing the input pad drives that port with a transition of 0.86 ns, where the partition's constraints model the pad as a sg13g2_buf_2 and the port sees 0.058 ns. The hold delay cell at the port (`hold15652`) then takes 1.261 ns instead of 0.691 ns, and the pixel clock multiplexer 0.708 ns instead of 0.501 ns. The view's setup arc at that transition is 2.874 ns, where the flat path needs 3.45 ns, so the views read these inputs about 0.46 ns too early. Both pass, and the constraints and views have not been changed for it.
 - In the same build the pixel tree, which is still the tree builder's, had 0.608 ns of skew at the slow corner, against 0.232 ns for the core tree and 0.248 ns for the ring tree. The port skew check passes at 0.447 ns against 0.606 ns.
 - Setup at func slow is +0.0067 ns in the partition and +0.0008 ns in the ECO partition. The worst path runs from `u_ratio_estimator/build_active_reg` through four hold delay cells into RG1's A_ADDR[4], so it pays for the SRAM clock lead below. Flat timing of the chip reads +0.045 ns there, and +0.043 ns on the ECO chip.
 - The SRAM clock pins lead the registers on their paths by 1.364 ns at the slow corner, where the plan asks about 0.8 ns. The tree stage sets the lead from placement estimates, and the routed register trees arrive about 0.4 ns later (`runs/sixth-route.rst`).
