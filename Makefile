@@ -48,7 +48,8 @@ route_stage = $(ROUTE_ORFS) run RUN_SCRIPT=$(abspath flow/core/$(1).tcl) RUN_LOG
 
 CORE_SYNTH = $(CORE_ORFS) clean_synth synth && cp $(CORE_RESULTS)/1_synth.odb $(CORE_BUILD)/1_synth.odb
 CORE_IMAGE = CORE_BUILD_DIR=$(abspath $(CORE_BUILD)) QT_QPA_PLATFORM=offscreen \
-  IMAGE_DATABASE=$(1) IMAGE_FILE=$(2) openroad -gui -no_init -threads $(NUM_CORES) flow/core/image.tcl
+  IMAGE_DATABASE=$(1) IMAGE_FILE=$(2) openroad -gui -no_init -threads $(NUM_CORES) flow/core/image.tcl && \
+  { test -s $(CORE_BUILD)/$(2) || { echo "image: $(CORE_BUILD)/$(2) was not written"; exit 1; }; }
 
 .PHONY: synth scan floorplan place stitch resize cts global_route route lead repair drive antenna final gds views hold image routed-image ci-place
 

@@ -14,8 +14,13 @@ if { $::env(IMAGE_DATABASE) != "3_place.odb" } {
   }
 }
 
+# A picture that cannot be written gives only a warning, and the Makefile
+# looks for the file, so an old one is removed first
+set image_file $::env(CORE_BUILD_DIR)/$::env(IMAGE_FILE)
+file delete $image_file
+
 # Without an area save_image draws nothing in batch mode.
 save_image -width 640 -area [list 0 0 [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax] / double($dbu) }]] \
-  $::env(CORE_BUILD_DIR)/$::env(IMAGE_FILE)
+  $image_file
 
 exit
