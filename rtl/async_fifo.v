@@ -33,8 +33,6 @@ module async_fifo #(
     wire                     write_accept;
     wire                     read_accept;
 
-    integer k;
-
     // WRITE SIDE
 
     assign write_full = (write_gray == {~read_gray_settled[ADDRESS_WIDTH:ADDRESS_WIDTH-1], read_gray_settled[ADDRESS_WIDTH-2:0]});
@@ -54,12 +52,10 @@ module async_fifo #(
         end
     end
 
-    always @(posedge write_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
-            for (k = 0; k < DEPTH; k = k + 1) begin
-                memory[k] <= {WIDTH{1'b0}};
-            end
-        end else if (write_accept) begin
+    // The storage has no reset. It is read only where it has been written,
+    // and a reset of this side must not change a word the other side reads.
+    always @(posedge write_clk) begin
+        if (write_accept) begin
             memory[write_binary[ADDRESS_WIDTH-1:0]] <= write_data;
         end
     end
