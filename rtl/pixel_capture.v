@@ -47,6 +47,7 @@ module pixel_capture (
     reg         last_known;
     reg         fv_fell;
     reg         pad_done;
+    reg         trailing;            // frame ended, fv still high
     reg         frame_complete;
     reg         emitting;
     reg         emit_pad;
@@ -195,7 +196,7 @@ module pixel_capture (
     assign height_now = accept_frame ? next_height : frame_height;
 
     assign line_accept = in_frame & line_rise & ~emitting & ~last_now;
-    assign line_drop = frame_active & ~fv_fell & line_rise & (emitting | last_known);
+    assign line_drop = line_rise & ((frame_active & ~fv_fell & (emitting | last_known)) | trailing);
     // The fv fall counts in the cycle it is seen, so the padding line keeps
     // the row spacing when fv falls later than one period after the last start
     assign fv_low = frame_active & ~pair_fv;
@@ -204,7 +205,9 @@ module pixel_capture (
     assign emit_last = emitting & (emit_x == frame_width - 1'b1);
     assign short_line = emitting & ~emit_pad & line_previous & ~sensor_line;
     assign long_line = line_open & ~emitting & sensor_line;
-    assign end_word = frame_active & fv_fell & ~emitting & ~pad_start & (pad_done | (line_count == 10'd0));
+    // The frame ends with its padding line, however long fv stays high, or
+    // when fv falls before its first line
+    assign end_word = frame_active & ~emitting & ~pad_start & (pad_done | (fv_fell & (line_count == 10'd0)));
 
     // FIFO WORD
 
@@ -275,6 +278,17 @@ module pixel_capture (
             if (short_line | long_line) begin
                 frame_complete <= 1'b0;
             end
+        end
+    end
+
+    // Lines after the end-of-frame word and before fv falls are dropped
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trailing <= 1'b0;
+        end else if (!link_up | ~pair_fv) begin
+            trailing <= 1'b0;
+        end else if (end_word) begin
+            trailing <= 1'b1;
         end
     end
 
