@@ -6,7 +6,7 @@
  module black_level (
      input  wire        clk,
      input  wire        rst_n,
-@@ -21,6 +21,23 @@
+@@ -21,6 +21,21 @@
  );
  
      reg [39:0] offset; // channel c in bits 10c+9:10c
@@ -14,11 +14,9 @@
 +    wire [12:0] difference; // bit 12 is the borrow
 +
 +    // CHANNEL SELECT
-+    // The frame's first pixel, always channel 0, comes with the frame start
-+    // that loads the offsets, so it takes the pending copy directly.
 +    always @(*) begin
 +        case ({pixel_row[0], pixel_x[0]})
-+            2'd0: channel_offset = frame_start ? config_black_level_offset[9:0] : offset[9:0];
++            2'd0: channel_offset = offset[9:0];
 +            2'd1: channel_offset = offset[19:10];
 +            2'd2: channel_offset = offset[29:20];
 +            default: channel_offset = offset[39:30];
@@ -30,7 +28,7 @@
  
      // PIXEL REGISTER STAGE
      always @(posedge clk or negedge rst_n) begin
-@@ -37,12 +54,11 @@
+@@ -37,12 +52,11 @@
              level_row <= pixel_row;
              level_pad <= pixel_pad;
              level_large <= pixel_large;

@@ -3,8 +3,8 @@ module black_level (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        config_rst_n, // rst_n only, so a soft reset keeps the offsets
-    input  wire        frame_start,
-    input  wire [39:0] config_black_level_offset, // pending copy, four 10-bit offsets
+    input  wire        config_load,
+    input  wire [39:0] sent_black_level_offset, // copy sent with the geometry, four 10-bit offsets
     input  wire        pixel_valid,
     input  wire [10:0] pixel_x,
     input  wire [9:0]  pixel_row,
@@ -46,8 +46,8 @@ module black_level (
     always @(posedge clk or negedge config_rst_n) begin
         if (!config_rst_n) begin
             offset <= 40'd0;
-        end else if (frame_start) begin
-            offset <= config_black_level_offset;
+        end else if (config_load) begin
+            offset <= sent_black_level_offset;
         end
     end
 

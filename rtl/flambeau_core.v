@@ -144,7 +144,8 @@ module flambeau_core #(
     wire [11:0]  config_est_min_count;
     wire [7:0]   config_clip_limit;
     wire [15:0]  config_default_ratio;
-    wire [39:0]  config_black_level_offset;
+    wire [39:0]  sent_black_level_offset;
+    wire         config_load;
 
     // CLOCK MULTIPLEXERS
 
@@ -297,7 +298,8 @@ module flambeau_core #(
         .config_est_min_count(config_est_min_count),
         .config_clip_limit(config_clip_limit),
         .config_default_ratio(config_default_ratio),
-        .config_black_level_offset(config_black_level_offset)
+        .sent_black_level_offset(sent_black_level_offset),
+        .config_load(config_load)
     );
 
     // CORE PIXEL PATH
@@ -306,8 +308,8 @@ module flambeau_core #(
         .clk(core_clk),
         .rst_n(core_rst_n),
         .config_rst_n(core_config_rst_n),
-        .frame_start(frame_start),
-        .config_black_level_offset(config_black_level_offset),
+        .config_load(config_load),
+        .sent_black_level_offset(sent_black_level_offset),
         .pixel_valid(pixel_valid),
         .pixel_x(pixel_x),
         .pixel_row(pixel_row),

@@ -54,7 +54,8 @@ module frame_control (
     output reg  [11:0]  config_est_min_count,
     output reg  [7:0]   config_clip_limit,
     output reg  [15:0]  config_default_ratio,
-    output reg  [39:0]  config_black_level_offset
+    output reg  [39:0]  sent_black_level_offset,
+    output wire         config_load
 );
 
     // Pipeline depth after the end-of-frame word, so the builds start only
@@ -71,8 +72,9 @@ module frame_control (
     reg         pix_link_previous;
     wire        geometry_acknowledge_sync;
     reg         geometry_dirty;
-    reg  [10:0] linked_width;
-    reg  [9:0]  linked_height;
+    wire        sent_taken;
+    wire        send;
+    reg         config_current;
     reg         init_start;
     reg         init_done;
     reg         frame_open;
@@ -124,6 +126,22 @@ module frame_control (
     reg  [11:0]  pending_est_min_count;
     reg  [7:0]   pending_clip_limit;
     reg          pending_est_enable;
+    reg  [39:0]  pending_black_level_offset;
+
+    // COPY SENT WITH THE GEOMETRY
+
+    reg  [15:0]  sent_cell_step_x;
+    reg  [15:0]  sent_cell_step_y;
+    reg  [15:0]  sent_tile_step_x;
+    reg  [15:0]  sent_tile_step_y;
+    reg  [287:0] sent_noise_table;
+    reg  [15:0]  sent_motion_threshold;
+    reg  [11:0]  sent_l_sat;
+    reg  [11:0]  sent_est_low;
+    reg  [11:0]  sent_est_high;
+    reg  [11:0]  sent_est_min_count;
+    reg  [7:0]   sent_clip_limit;
+    reg          sent_est_enable;
 
     // PIXEL SLOT PHASE
 
@@ -160,13 +178,16 @@ module frame_control (
 
     assign link_up = core_link & pix_link_sync;
 
-    // GEOMETRY FOR THE PIXEL DOMAIN
+    // CONFIGURATION FOR THE PIXEL DOMAIN
 
     // Width and height cross as data held stable between toggles of the
     // request; they are sent again whenever the pixel domain links up. The
-    // pixel domain takes a copy only between frames, and its acknowledge
-    // arrives ahead of the next frame's first word, so the linked copy is
-    // the geometry of every frame that reaches the core.
+    // pixel domain takes a copy only between frames and latches it at the fv
+    // rise, so every other image field is sent with it and stays in this
+    // domain. The acknowledged copy becomes the configuration once no frame
+    // is in the pipeline, which is always ahead of the first word of the
+    // frame that uses it. A new copy is sent only after the last one was
+    // loaded, so a frame never sees fields of two loads.
     sync_bit u_geometry_acknowledge_sync (
         .clk(clk),
         .rst_n(rst_n),
@@ -174,28 +195,65 @@ module frame_control (
         .data_out(geometry_acknowledge_sync)
     );
 
+    assign sent_taken = (geometry_request == geometry_acknowledge_sync);
+    assign config_load = sent_taken & ~frame_open & (drain_count == 7'd0);
+    assign send = geometry_dirty & sent_taken & config_current;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             geometry_request <= 1'b0;
-            geometry_width <= 11'd1280;
-            geometry_height <= 10'd960;
             geometry_dirty <= 1'b1;
-            linked_width <= 11'd1280;
-            linked_height <= 10'd960;
+            config_current <= 1'b1;
         end else begin
-            if (geometry_request == geometry_acknowledge_sync) begin
-                linked_width <= geometry_width;
-                linked_height <= geometry_height;
-            end
-            if (geometry_dirty & (geometry_request == geometry_acknowledge_sync)) begin
-                geometry_width <= pending_width;
-                geometry_height <= pending_height;
+            if (send) begin
                 geometry_request <= ~geometry_request;
                 geometry_dirty <= 1'b0;
             end
             if (take | (pix_link_sync & ~pix_link_previous)) begin
                 geometry_dirty <= 1'b1;
             end
+            if (send) begin
+                config_current <= 1'b0;
+            end else if (config_load) begin
+                config_current <= 1'b1;
+            end
+        end
+    end
+
+    // The copy is reset by rst_n alone, like the pending copy
+    always @(posedge clk or negedge config_rst_n) begin
+        if (!config_rst_n) begin
+            geometry_width <= 11'd1280;
+            geometry_height <= 10'd960;
+            sent_cell_step_x <= 16'd819;
+            sent_cell_step_y <= 16'd546;
+            sent_tile_step_x <= 16'd410;
+            sent_tile_step_y <= 16'd273;
+            sent_noise_table <= {9'd0, 9'd32, 9'd64, 9'd96, 9'd128, 9'd160, 9'd192, 9'd224, {24{9'd256}}};
+            sent_motion_threshold <= 16'd1500;
+            sent_l_sat <= 12'd4000;
+            sent_est_low <= 12'd64;
+            sent_est_high <= 12'd3800;
+            sent_est_min_count <= 12'd16;
+            sent_clip_limit <= 8'd48;
+            sent_est_enable <= 1'b1;
+            sent_black_level_offset <= 40'd0;
+        end else if (send) begin
+            geometry_width <= pending_width;
+            geometry_height <= pending_height;
+            sent_cell_step_x <= pending_cell_step_x;
+            sent_cell_step_y <= pending_cell_step_y;
+            sent_tile_step_x <= pending_tile_step_x;
+            sent_tile_step_y <= pending_tile_step_y;
+            sent_noise_table <= pending_noise_table;
+            sent_motion_threshold <= pending_motion_threshold;
+            sent_l_sat <= pending_l_sat;
+            sent_est_low <= pending_est_low;
+            sent_est_high <= pending_est_high;
+            sent_est_min_count <= pending_est_min_count;
+            sent_clip_limit <= pending_clip_limit;
+            sent_est_enable <= pending_est_enable;
+            sent_black_level_offset <= pending_black_level_offset;
         end
     end
 
@@ -415,7 +473,7 @@ module frame_control (
             pending_est_min_count <= 12'd16;
             pending_clip_limit <= 8'd48;
             pending_est_enable <= 1'b1;
-            config_black_level_offset <= 40'd0;
+            pending_black_level_offset <= 40'd0;
         end else if (take) begin
             pending_width <= holding[10:0];
             pending_height <= holding[20:11];
@@ -431,7 +489,7 @@ module frame_control (
             pending_est_min_count <= holding[436:425];
             pending_clip_limit <= holding[444:437];
             pending_est_enable <= holding[461];
-            config_black_level_offset <= holding[519:480];
+            pending_black_level_offset <= holding[519:480];
         end
     end
 
@@ -451,21 +509,21 @@ module frame_control (
             config_est_min_count <= 12'd16;
             config_clip_limit <= 8'd48;
             active_est_enable <= 1'b1;
-        end else if (pop_pixel & word_frame_start) begin
-            config_width <= linked_width;
-            config_height <= linked_height;
-            config_cell_step_x <= pending_cell_step_x;
-            config_cell_step_y <= pending_cell_step_y;
-            config_tile_step_x <= pending_tile_step_x;
-            config_tile_step_y <= pending_tile_step_y;
-            config_noise_table <= pending_noise_table;
-            config_motion_threshold <= pending_motion_threshold;
-            config_l_sat <= pending_l_sat;
-            config_est_low <= pending_est_low;
-            config_est_high <= pending_est_high;
-            config_est_min_count <= pending_est_min_count;
-            config_clip_limit <= pending_clip_limit;
-            active_est_enable <= pending_est_enable;
+        end else if (config_load) begin
+            config_width <= geometry_width;
+            config_height <= geometry_height;
+            config_cell_step_x <= sent_cell_step_x;
+            config_cell_step_y <= sent_cell_step_y;
+            config_tile_step_x <= sent_tile_step_x;
+            config_tile_step_y <= sent_tile_step_y;
+            config_noise_table <= sent_noise_table;
+            config_motion_threshold <= sent_motion_threshold;
+            config_l_sat <= sent_l_sat;
+            config_est_low <= sent_est_low;
+            config_est_high <= sent_est_high;
+            config_est_min_count <= sent_est_min_count;
+            config_clip_limit <= sent_clip_limit;
+            active_est_enable <= sent_est_enable;
         end
     end
 

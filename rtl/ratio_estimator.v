@@ -115,6 +115,8 @@ module ratio_estimator (
     wire [8:0]  build_address;
     reg  [1:0]  build_read_delay;
     reg  [63:0] knot_word;
+    reg  [15:0] build_ratio;         // default ratio as the build started
+    reg  [11:0] build_min_count;
 
     // DIVIDER
 
@@ -415,7 +417,7 @@ module ratio_estimator (
                 remainder <= {8'd0, numerator[34:16]};
                 quotient <= numerator[15:0];
                 overflow <= 1'b0;
-                enough <= (even_count != 18'd0) & (even_count >= {6'd0, config_est_min_count});
+                enough <= (even_count != 18'd0) & (even_count >= {6'd0, build_min_count});
             end else if (checking) begin
                 overflow <= fits;
             end else if (dividing) begin
@@ -450,12 +452,26 @@ module ratio_estimator (
         end
     end
 
+    // BUILD SETTINGS
+
+    // A load may land during a build, and the configuration may change once
+    // the frame has drained, so a build keeps the values it started with
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            build_ratio <= 16'd0;
+            build_min_count <= 12'd0;
+        end else if (grid_build_start) begin
+            build_ratio <= config_default_ratio;
+            build_min_count <= config_est_min_count;
+        end
+    end
+
     // GRID PORT
 
     assign grid_read_enable = estimating & (channel == 2'd0) & (slot_step == 5'd0);
     assign grid_read_address = knot_address;
     assign grid_write_enable = build_active & knot_end;
     assign grid_write_address = knot_address;
-    assign grid_write_data = build_default ? {4{config_default_ratio}} : knot_word;
+    assign grid_write_data = build_default ? {4{build_ratio}} : knot_word;
 
 endmodule

@@ -53,6 +53,7 @@ module tone_map_curve_build (
     reg  [23:0] partial_middle;
     reg  [16:0] partial_high;
     reg  [31:0] product;
+    reg  [7:0]  build_clip_limit;        // clip limit of the frame being built
 
     wire        last_step;
     wire        read_issue;
@@ -83,6 +84,15 @@ module tone_map_curve_build (
                        (state == EXCESS && step == 10'd34) ||
                        (state == DIVIDE && step == 10'd31) ||
                        (state == CURVE  && step == 10'd69);
+
+    // The configuration may change once the frame has drained
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            build_clip_limit <= 8'd0;
+        end else if (curve_build_start) begin
+            build_clip_limit <= config_clip_limit;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -273,7 +283,7 @@ module tone_map_curve_build (
     // times the reciprocal. Their product never exceeds 65535*65536, so the low 32 bits
     // are exact, and each partial product keeps only the bits below bit 32.
     assign multiplicand = curve_state ? cumulative : {6'd0, total[21:6]};
-    assign multiplier = curve_state ? reciprocal : {24'd0, config_clip_limit};
+    assign multiplier = curve_state ? reciprocal : {24'd0, build_clip_limit};
     assign product_low = multiplicand[7:0] * multiplier;
     assign product_middle = multiplicand[14:8] * multiplier[23:0];
     assign product_high = multiplicand[21:15] * multiplier[16:0];
