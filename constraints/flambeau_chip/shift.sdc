@@ -8,9 +8,9 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_test]
 # MODE
 
 # Scan shift selects core_clk at both clock multiplexers, so clk_test clocks every
-# register, and scan_en turns every scan flip-flop to its scan input.
+# register. scan_en is not held: the tester lowers it after the last shift edge and
+# raises it after the capture edge, so it is timed below like any other tester input.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # OPERATING CONDITIONS
 
@@ -35,7 +35,7 @@ set_load 10.0 [all_outputs]
 # TESTER INPUTS
 
 # pix_in_data carries the scan inputs
-set tester_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv ring_in ring_load}]
+set tester_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv ring_in ring_load scan_en}]
 
 set_input_delay -clock clk_test -max 10.0 $tester_inputs
 set_input_delay -clock clk_test -min 1.0 $tester_inputs

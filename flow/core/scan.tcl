@@ -57,4 +57,28 @@ foreach inst [$block getInsts] {
 }
 puts "SCE pins connected to scan_en: $connected"
 
+# SCAN ENABLE DELAY
+# The tester changes scan_en from 0.76 ns after the core_clk edge at the pins,
+# and that edge reaches the registers up to 4.1 ns later at the slow corner. Six
+# delay cells at the port keep the old value at every SCE until its edge has passed.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delayed [odb::dbNet_create $block scan_en_delayed]
+foreach pin [$scan_enable getITerms] {
+  $pin disconnect
+  $pin connect $delayed
+}
+set tap $scan_enable
+for { set stage 0 } { $stage < 6 } { incr stage } {
+  set cell [odb::dbInst_create $block $delay_master u_scan_enable_delay_$stage]
+  if { $stage == 5 } {
+    set next $delayed
+  } else {
+    set next [odb::dbNet_create $block scan_enable_tap_[expr { $stage + 1 }]]
+  }
+  [$cell findITerm A] connect $tap
+  [$cell findITerm X] connect $next
+  set tap $next
+}
+puts "SCE pins behind the scan enable delay: [llength [$delayed getITerms]]"
+
 write_db $::env(CORE_BUILD_DIR)/1_scan.odb
