@@ -79,8 +79,8 @@ puts "ECO netlist: [dict size $gates] gates"
 # PORT NETS
 # Each port of the patch is found by the register pin on its net: the small
 # samples and the pixel position on the D pins of the level registers, the
-# offsets and their pending copy and the frame start on register outputs. The
-# output level_small_d takes the D pins of the level_small registers over.
+# offsets on the outputs of their registers. The output level_small_d takes the
+# D pins of the level_small registers over.
 proc register_pin { register pin } {
   set inst [$::block findInst [string map {[ \\[ ] \\]} $register]]
   if { $inst == "NULL" } {
@@ -94,8 +94,6 @@ set port_registers {
   pixel_x {level_x D}
   pixel_row {level_row D}
   offset_q {offset_readback Q}
-  config_black_level_offset {config_black_level_offset Q}
-  frame_start {frame_start Q}
   level_small_d {level_small D}
 }
 set patch_nets {}
