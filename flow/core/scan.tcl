@@ -63,9 +63,11 @@ puts "SCE pins connected to scan_en: $connected"
 # delay cells at the port keep the old value at every SCE until its edge has passed.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 set delayed [odb::dbNet_create $block scan_en_delayed]
+set moved 0
 foreach pin [$scan_enable getITerms] {
   $pin disconnect
   $pin connect $delayed
+  incr moved
 }
 set tap $scan_enable
 for { set stage 0 } { $stage < 6 } { incr stage } {
@@ -79,6 +81,6 @@ for { set stage 0 } { $stage < 6 } { incr stage } {
   [$cell findITerm X] connect $next
   set tap $next
 }
-puts "SCE pins behind the scan enable delay: [llength [$delayed getITerms]]"
+puts "SCE pins behind the scan enable delay: $moved"
 
 write_db $::env(CORE_BUILD_DIR)/1_scan.odb
