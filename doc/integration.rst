@@ -38,14 +38,14 @@ The ring is a 520-bit shift register, and the host sends bit 0 of each word firs
 1. Hold rst_n low for at least its minimum length, then release it.
 2. Keep ring_load low and shift the whole configuration word into ring_in, starting on the first edge that section Resets allows.
 3. Hold ring_load high for one rising edge. The holding register takes the word, and the shift register takes the status capture in its place.
-4. Wait at least 6 ring clocks before the next load, since the handshake into the core takes up to 6.
-5. Image fields apply from the next frame start, while irq_mask, irq_clear and default_ratio apply when the handshake lands.
+4. Load again on the seventh rising edge of ring_clk after this load or later. Such a load is always taken, since the handshake into the core takes up to 6 ring clocks.
+5. Image fields apply from the first frame whose fv rises after the handshake, while irq_mask, irq_clear and default_ratio apply when the handshake lands.
 6. To read status, load a second time (the same word will do) and shift out the whole word. Bits 519:472 hold the core's values from the previous handshake.
 
-The black-level offsets are four 10-bit fields in bits 519:480, channel ``c`` in bits ``480+10c+9`` to ``480+10c``, where ``c = 2*(y mod 2) + (x mod 2)`` (0 R, 1 Gr, 2 Gb, 3 B). They reset to 0, take effect at the first frame start after their handshake, and read back in the same bits of the status capture.
+The black-level offsets are four 10-bit fields in bits 519:480, channel ``c`` in bits ``480+10c+9`` to ``480+10c``, where ``c = 2*(y mod 2) + (x mod 2)`` (0 R, 1 Gr, 2 Gb, 3 B). They reset to 0, apply from the same frame as the image fields of their handshake, and read back in the same bits of the status capture.
 
 * The frozen revision loads and reads back the offsets and leaves the pixels unchanged.
-* The production revision subtracts each offset from the small sample of its channel with a clamp at 0, from the first line of the frame that follows their handshake. A pixel whose small sample is at most its offset gives 0 and is not counted by the ratio estimator.
+* The production revision subtracts each offset from the small sample of its channel with a clamp at 0, from the first line of that frame. A pixel whose small sample is at most its offset gives 0 and is not counted by the ratio estimator.
 
 The same ring image therefore serves both revisions. The latency is unchanged by the offsets (1,686 pixel clocks on nominal lines with offsets programmed, black-level ECO bench). Field positions and reset values are in the specification, section Register ring, and the order of events in the interface description, section Register ring.
 
@@ -190,7 +190,7 @@ Both partitions and both chips pass DRC and LVS. We also check the chip's GDS wi
 Test mode
 ---------
 
-scan_mode and scan_en on the south edge select the mode, and both are static in mode func.
+scan_mode and scan_en on the south edge select the mode, and both are static in mode func. In the test modes scan_en is a tester input with the same budget as the others. The tester lowers it after the last shift edge and raises it after the capture edge, each time 1.0 to 10.0 ns after the core_clk edge, without stopping core_clk.
 
 .. list-table::
    :header-rows: 1

@@ -22,10 +22,12 @@ The sensor drives pix_in_data, pix_in_fv and pix_in_lv within 1.0 to 4.5 ns afte
      - unchanged
 
 * A pixel is taken when lv is high with its large sample. fv and lv must not change at the falling edge.
-* Lines carry ``W`` pixels and frames ``H`` lines (specification, Frame format). Horizontal blanking is at least 16 pixel clocks and vertical blanking at least 10 line periods.
+* Lines carry ``W`` pixels and frames ``H`` lines (specification, Frame format). Horizontal blanking is at least 16 pixel clocks. Vertical blanking after the last line of a frame is at least 10 line periods, and at least one line period plus 20,200 core clocks (about 9,450 pixel clocks plus the line period at the rated clocks).
+* pix_in_clk may stop only between frames, after pix_out_fv has fallen and before the next fv rise.
 * A frame starts at an fv rise. The first frame taken after reset is the first whose fv rises after both domains are linked. A frame whose fv rose earlier is ignored as a whole.
-* A line shorter than ``W`` is completed with zero pixels, a longer one is cut, and lines past ``H`` are dropped. Each sets interrupt cause 4 (line_error).
-* A frame whose fv falls after fewer than ``H`` lines is cut short: its rows are sent, its last row repeated below itself, no grid or curves are built from it, and cause 3 (short_frame) is set.
+* A line shorter than ``W`` is completed with zero pixels, a longer one is cut, and lines past ``H`` are dropped. Each sets interrupt cause 4 (line_error). A line that starts before a short line's completion has ended is dropped with line_error, and the output timing of the rest of that frame is free.
+* A frame of ``H`` lines ends with its padding line, however long fv stays high. Lines that come before fv falls are dropped with line_error and leave the frame complete.
+* A frame whose fv falls after fewer than ``H`` lines is cut short: its rows are sent, its last row repeated below itself, no grid or curves are built from it, and cause 3 (short_frame) is set. A frame with no line is cut short and sends no row.
 
 Pixel output
 ------------
@@ -55,7 +57,7 @@ The ring is a 520-bit shift register clocked on the rising edge of ring_clk. The
 * Loading: an edge with ring_load high copies the shift register into the holding register and loads the shift register with the status capture. The register does not shift on that edge.
 * After rst_n rises, the host may shift the first bit on the fourth rising edge of ring_clk. The ring domain leaves reset after the second edge, or the third when the release meets an edge.
 
-Fields, reset values and when each applies are in the specification's ring table. A load reaches the core through a four-phase handshake that takes at most 6 ring clocks. The host must leave at least 6 ring clocks between two loads.
+Fields, reset values and when each applies are in the specification's ring table. A load reaches the core through a four-phase handshake that takes at most 6 ring clocks. A load on the seventh rising edge of ring_clk after the previous load, or later, is always taken.
 
 Status capture
 ~~~~~~~~~~~~~~
@@ -66,13 +68,13 @@ Status capture
    * - Bits
      - Content
    * - 471:0
-     - the holding register, that is the last word loaded
+     - the holding register before this load, that is the word of the previous load (the reset values after rst_n)
    * - 479:472
      - pending interrupt causes
    * - 519:480
      - the core's four black-level offset registers
 
-Bits 519:472 are the core's values as sent at the end of the previous handshake. Reading current status therefore takes two loads, the second of which can repeat the same configuration. The offsets read back are the values the core has held since the last frame start. The frozen revision holds them without effect on the pixels. The production revision subtracts them from the small sample, each in its own Bayer channel ``c = 2*(y mod 2) + (x mod 2)``, with a clamp at 0, from the first line of the frame that follows their handshake. Both soft resets keep them, and only rst_n clears them to 0.
+Bits 519:472 are the core's values as sent at the end of the previous handshake. Reading current status therefore takes two loads, the second of which can repeat the same configuration. The offsets read back are those of the configuration that the core has loaded: during a frame that frame's, and in blanking those of the next frame once the pixel domain has taken its copy. The frozen revision holds them without effect on the pixels. The production revision subtracts them from the small sample, each in its own Bayer channel ``c = 2*(y mod 2) + (x mod 2)``, with a clamp at 0, from the frame to which their handshake applies (see Where requests meet). Both soft resets keep them, and only rst_n clears them to 0.
 
 Interrupts
 ~~~~~~~~~~
@@ -98,7 +100,7 @@ Resets
      - until a later load clears it
      - pixel outputs low within 3 pixel clocks; pending interrupts cleared; programmed values kept
 
-After any reset the core initializes its memories (about 1,100 core clocks), both domains link, and streaming starts at the first frame start after that. A reset held with its domain's clock stopped acts at once and ends after that clock runs again.
+After any reset the core initializes its memories (about 1,100 core clocks), both domains link, and streaming starts at the first frame start after that. A frame whose fv rises at least 1,100 core clocks and 10 pixel clocks after a reset ends is taken. One that rises earlier may be ignored. A reset held with its domain's clock stopped acts at once and ends after that clock runs again.
 
 Where requests meet
 -------------------
@@ -117,13 +119,13 @@ Where requests meet
    * - ring_load on the edge where a handshake ends
      - the handshake counts as in progress on that edge, so the load is dropped as above
    * - A handshake lands while a frame is in progress
-     - mask, clear and default ratio act at once; other fields wait for the next frame start
+     - mask, clear and default ratio act at once. A frame runs on the configuration that is pending at its fv rise, and a handshake that lands after the fv rise applies from the next frame. One that lands less than 4 pixel clocks before an fv rise may apply from that frame or the next, and so may one that lands while an earlier handshake's copy waits for the frame in progress, when the next fv rise follows that frame's padding line by less than 110 core clocks and 4 pixel clocks. All fields of one handshake apply to the same frame
    * - A grid build against a grid swap
      - the estimator writes only the inactive bank, and the swap happens at the first frame start after the build ends
    * - A frame starts while a build or memory clear still runs (vertical blanking below the minimum)
      - the core takes no pixel until the build ends; words past the input FIFO's 8 are dropped and cause 5 (input_overflow) is set
-   * - The default ratio changes while a grid build runs
-     - the running build finishes as it started; the default is written at the next frame end
+   * - The default ratio changes while a grid build runs (the initialization's build included)
+     - the running build writes the default it started with into every knot, and the new default is written at the next frame end
    * - A soft reset during a ring transfer
      - the ring is not reset; a core reset during a handshake repeats the handshake when it ends
    * - A pixel soft reset during a FIFO transfer

@@ -129,11 +129,16 @@ The partition has the same signal ports as the chip, with the same names.
      - N
      - asynchronous level
      - high while the video path streams
-   * - scan_mode, scan_en
+   * - scan_mode
+     - in
+     - S
+     - static
+     - test mode
+   * - scan_en
      - in
      - S
      - static in func
-     - test mode, scan shift enable
+     - scan shift enable, a tester input in the test modes
 
 Frame format
 ------------
@@ -141,19 +146,19 @@ Frame format
 The sensor sends frames of ``H`` lines of ``W`` pixels. pix_in_fv is high over a frame and pix_in_lv over each line. For each pixel the sensor drives L with fv and lv after a rising edge of pix_in_clk and S after the following falling edge. A pixel is taken when lv is high with its large sample.
 
 * Legal geometry: ``W`` a multiple of 32 from 64 to 1280, ``H`` a multiple of 16 from 32 to 960. Every cell and tile then holds all four channels and whole pixel pairs.
-* The line period ``P`` (from one lv rise to the next) is at most 2047 pixel clocks. Horizontal blanking (lv low between lines) is at least 16 pixel clocks. Vertical blanking after the last line of a frame is at least 10 line periods.
+* The line period ``P`` (from one lv rise to the next) is at most 2047 pixel clocks. Horizontal blanking (lv low between lines) is at least 16 pixel clocks. Vertical blanking after the last line of a frame is at least 10 line periods, and at least one line period plus 20,200 core clocks (about 9,450 pixel clocks plus the line period at the rated clocks, section Blanking budgets).
 * The nominal timing is 1650 pixel clocks a line (1280 active) and 1000 lines a frame (960 active).
 
-pixel_capture passes exactly ``W`` pixels of each line into the core. A line shorter than ``W`` is completed with zero pixels right after lv falls, and pixels past ``W`` are dropped. Both set the interrupt cause ``line_error``. Lines past ``H`` in a frame are dropped and set ``line_error`` too.
+pixel_capture passes exactly ``W`` pixels of each line into the core. A line shorter than ``W`` is completed with zero pixels right after lv falls, and pixels past ``W`` are dropped. Both set the interrupt cause ``line_error``. Lines past ``H`` in a frame are dropped and set ``line_error`` too. A line that starts before a short line's completion has ended is dropped with ``line_error``, and the output timing of the rest of that frame is free.
 
-A frame ends on fv falling. It is complete when it had ``H`` lines of exactly ``W`` pixels. A frame with fewer lines is cut short and sets ``short_frame``.
+A frame of ``H`` lines ends with its padding line, however long fv stays high. Lines that come before fv falls are dropped with ``line_error`` and leave the frame complete, and a new frame starts only at the next fv rise. A frame whose fv falls after fewer lines is cut short and sets ``short_frame``. A frame is complete when it had ``H`` lines of exactly ``W`` pixels.
 
 Padding line
 ~~~~~~~~~~~~
 
-Output row ``y`` needs input row ``y+1``. After the last line of a frame pixel_capture therefore appends one padding line of ``W`` pixels, flagged ``pad``, whose start is one line period ``P`` after the start of the last line. ``P`` is measured in each frame between the starts of lines 0 and 1. A frame with one line uses the last measured value, which is 1650 after reset. The last line is known when line ``H-1`` starts, or when fv falls first. In the second case the padding line starts at the later of ``P`` after the last line start and the fv fall. The core treats the padding line as input row ``H`` (or the row after the last one received).
+Output row ``y`` needs input row ``y+1``. After the last line of a frame pixel_capture therefore appends one padding line of ``W`` pixels, flagged ``pad``, whose start is one line period ``P`` after the start of the last line. ``P`` is measured in each frame between the starts of lines 0 and 1. A frame with one line uses the last measured value, which is 1650 after rst_n or a pixel soft reset. The last line is known when line ``H-1`` starts, or when fv falls first. In the second case the padding line starts at the later of ``P`` after the last line start and the fv fall. The core treats the padding line as input row ``H`` (or the row after the last one received).
 
-After the padding line pixel_capture sends an end-of-frame word that carries the frame's completeness.
+Right after the padding line pixel_capture sends an end-of-frame word that carries the frame's completeness. A frame with no line sends it when fv falls.
 
 Latency
 ~~~~~~~
@@ -256,12 +261,12 @@ A word arriving at a full FIFO is dropped and sets ``input_overflow``. This cann
 Pixel position
 ~~~~~~~~~~~~~~
 
-frame_control counts ``x`` (0 to ``W-1``) and the input row ``r`` (0 to ``H``, where ``H`` is the padding line, or the row after the last one received). Row ``r`` starts at a word with bit 24. Bit 25 starts a new frame at ``r = 0``. The active configuration is loaded from the pending copy at the first pixel of each frame.
+frame_control counts ``x`` (0 to ``W-1``) and the input row ``r`` (0 to ``H``, where ``H`` is the padding line, or the row after the last one received). Row ``r`` starts at a word with bit 24. Bit 25 starts a new frame at ``r = 0``. A frame runs on the configuration that is pending at its fv rise, and a handshake that lands after the fv rise applies from the next frame. The core sends every image field with the geometry that the pixel domain takes between frames, and loads the copy that the pixel domain has acknowledged once no frame is in the core, so the frame's first pixel already finds it. A new copy is sent only after the last one was loaded. A handshake that lands less than 4 pixel clocks before an fv rise may apply from that frame or the next. So may one that lands while the copy of an earlier handshake waits for the frame in progress, when the next fv rise follows that frame's padding line by less than 110 core clocks and 4 pixel clocks. Every field of one handshake applies to the same frame.
 
 Black level
 ~~~~~~~~~~~
 
-black_level registers ``L``, ``S`` and the position for one cycle. It holds 40 core-domain registers, four 10-bit offsets (channel 0 in bits 9:0), loaded from the pending configuration at each frame start and read back through the ring. The two revisions differ only in what the stage does with them.
+black_level registers ``L``, ``S`` and the position for one cycle. It holds 40 core-domain registers, four 10-bit offsets (channel 0 in bits 9:0), loaded with the rest of the configuration before the first pixel of the frame that uses them (section Pixel position) and read back through the ring. The two revisions differ only in what the stage does with them.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +278,7 @@ black_level registers ``L``, ``S`` and the position for one cycle. It holds 40 c
    * - production (black-level ECO)
      - ``max(S - offset[c], 0)``, where ``c`` is the Bayer channel of the pixel
 
-In the production revision the subtraction and the clamp sit in front of the same register, so the latency is unchanged. Ratio correction and the estimator both take the clamped sample, so a pixel whose ``S`` is at most its offset gives 0 and is not a valid pair for the estimator. An offset written through the ring takes effect at the next frame start, like any other image parameter, and is kept through both soft resets. The padding line goes through the same stage, and its outputs are never used. The change is made as an ECO on the frozen database (section Black-level ECO).
+In the production revision the subtraction and the clamp sit in front of the same register, so the latency is unchanged. Ratio correction and the estimator both take the clamped sample, so a pixel whose ``S`` is at most its offset gives 0 and is not a valid pair for the estimator. An offset written through the ring applies from the same frame as every other image parameter of its handshake, and is kept through both soft resets. The padding line goes through the same stage, and its outputs are never used. The change is made as an ECO on the frozen database (section Black-level ECO).
 
 Ratio correction
 ~~~~~~~~~~~~~~~~
@@ -299,7 +304,7 @@ At the end of a complete frame with ``est_enable`` set, the estimator builds the
 * If ``N < max(est_min_count, 1)`` the knot keeps its ratio from the active grid.
 * Otherwise ``ratio = min((SL*256 + SS/2) / SS, 65535)``. ``SS >= N >= 1`` because every valid pair has ``S >= 1``.
 
-When the default ratio has been changed since the last grid was written, the next build, at the end of any frame, complete or not, writes ``default_ratio`` into every knot and channel of the inactive grid in place of the estimate. After a build the grids swap at the next frame start. CS is cleared after every build and in the blanking after a cut-short frame. No build runs after a cut-short frame unless the default ratio is pending.
+When the default ratio has been changed since the last grid was written, the next build, at the end of any frame, complete or not, writes ``default_ratio`` into every knot and channel of the inactive grid in place of the estimate. A load that changes the default counts as a change until a build writes it, even if a later load restores the old value. A build writes the default that it started with into every knot, and a default that lands during a build, the initialization's included, is written by the next frame end's build. After a build the grids swap at the next frame start. CS is cleared after every build and in the blanking after a frame that is not complete. No build runs after a frame that is not complete unless the default ratio is pending. With ``est_enable`` clear no estimate is built, and CS is cleared at the frame end.
 
 Line buffer
 ~~~~~~~~~~~
@@ -354,7 +359,7 @@ After the last output row of a complete frame has been tone-mapped, the curves a
 * ``C[0] = 0`` and ``C[k+1] = C[k] + g[k]``, so ``T = C[64]``.
 * If ``T = 0``, the tile gets the identity curve ``v[k] = min(1024*k, 65535)``. Otherwise ``recip = (65535*65536) / T`` and ``v[k] = (C[k] * recip) >> 16``.
 
-The tile's HIST words are cleared as they are read. A cut-short frame builds no curves, and HIST is cleared in its blanking. The curve banks are single-buffered. The build writes them in blanking, when no pixel is being tone-mapped, so new curves take effect at the first row of the next frame.
+The tile's HIST words are cleared as they are read. A frame that is not complete builds no curves, and HIST is cleared in its blanking. A build keeps the clip limit that it started with. The curve banks are single-buffered. The build writes them in blanking, when no pixel is being tone-mapped, so new curves take effect at the first row of the next frame.
 
 Output FIFO and output timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +408,9 @@ No memory content is trusted after reset. After the core leaves reset, frame_con
 Blanking budgets
 ~~~~~~~~~~~~~~~~
 
-Both builds start when the core has processed the padding line, and the grid build decides then whether it writes the estimate or the default ratio. The grid build takes at most 153 knots x 4 channels x 32 core clocks plus a 512-clock CS clear, under 20,100 core clocks. The curve build takes at most 32 tiles x 200 core clocks, 6,400 core clocks, and runs beside it. Ten line periods of 1650 pixel clocks are 35,300 core clocks, so both builds end within the shortest legal vertical blanking. With the nominal 40 blanking lines they use under a seventh of it. If a frame starts while a build or a memory clear still runs, frame_control takes no word from the input FIFO until it ends, and words that find the FIFO full are dropped with ``input_overflow``.
+Both builds start 96 core clocks after the end-of-frame word reaches the core, when the padding line has left tone mapping, and the grid build writes the default ratio that has landed by then. The grid build takes at most 153 knots x 4 channels x 32 core clocks plus a 512-clock CS clear, under 20,100 core clocks. The curve build takes at most 32 tiles x 200 core clocks, 6,400 core clocks, and runs beside it.
+
+The end-of-frame word leaves pixel_capture right after the padding line, which ends one line period after the end of the last line, and reaches the core within 3 pixel clocks. With the 96-clock drain the builds therefore end at most one line period and 20,200 core clocks after the last line, and the next frame's first line must not start earlier. At the rated clocks 20,200 core clocks are about 9,450 pixel clocks. The rule of 10 line periods covers this for lines of at least 1,050 pixel clocks, and ten nominal lines of 1650 pixel clocks leave 5,400 pixel clocks to spare. With the nominal 40 blanking lines the builds use under a seventh of the blanking. If a frame starts while a build or a memory clear still runs, frame_control takes no word from the input FIFO until it ends, and words that find the FIFO full are dropped with ``input_overflow``.
 
 Latency and the output FIFO
 ---------------------------
@@ -434,14 +441,14 @@ Latency and the output FIFO
    * - K
      - 36
 
-No output slot finds the FIFO empty. Output pixel ``(x, y)`` is sent at ``t(y+1) + K + x``, where ``t(r)`` is the rising edge that launches the first large sample of input row ``r``. It depends on input pixel ``(x+3, y+1)``, which is registered at ``t(y+1) + x + 5``. Every core stage after that takes at most 23 pixel clocks of the table, including the two-cycle pixel slot of the core, so the word is in the FIFO and visible to the read side by ``t(y+1) + x + 28``, eight clocks ahead of its slot. The core takes pixels faster than they arrive, so this lead does not shrink along a line. For the last three columns of a row the window needs no newer input. The padding line is paced like every other line, so the last row has the same lead. The FIFO holds at most the lead, which is less than ``K`` minus the five fixed clocks of capture and input FIFO, so at most 31 words of its 32.
+No output slot finds the FIFO empty. Output pixel ``(x, y)`` is sent at ``t(y+1) + K + x``, where ``t(r)`` is the rising edge that launches the first large sample of input row ``r``. It depends on input pixel ``(x+3, y+1)``, which is registered at ``t(y+1) + x + 5``. Every core stage after that takes at most 23 pixel clocks of the table, including the two-cycle pixel slot of the core, so the word is in the FIFO and visible to the read side by ``t(y+1) + x + 28``, eight clocks ahead of its slot. The core takes pixels faster than they arrive, so this lead does not shrink along a line. For the last three columns of a row the window needs no newer input. The padding line is paced like every other line, so the last row has the same lead. The FIFO holds at most the lead, which is less than ``K`` minus the five fixed clocks of capture and input FIFO, so at most 31 words of its 32 while pix_in_clk runs.
 
 Register ring
 -------------
 
 The ring is a 520-bit shift register in the clk_ring domain. On every rising edge of ring_clk it shifts ``sr <= {ring_in, sr[519:1]}``, and ring_out is ``sr[0]``, so the host sends bit 0 first and a device downstream receives it after 520 clocks. A one-cycle ring_load copies ``sr`` into the holding register and in the same edge loads ``sr`` with the status capture, which then shifts out. ring_load and shifting are not combined: while ring_load is high the register does not shift.
 
-The core takes the holding register through a four-phase handshake (request from the ring, acknowledge from the core, both synchronized). When the request lands, the core takes the interrupt mask, the interrupt clear and the default ratio at once, and every other image parameter into its pending copy, which becomes active at the next frame start. It also places its status word in a register that the ring copies into its snapshot when the acknowledge lands. A ring_load while a handshake is in progress does not change the holding register, still captures the status, and sets ``load_overrun``. A handshake takes at most 6 ring clocks.
+The core takes the holding register through a four-phase handshake (request from the ring, acknowledge from the core, both synchronized). When the request lands, the core takes the interrupt mask, the interrupt clear and the default ratio at once, and every other image parameter into its pending copy, which applies from the first frame whose fv rises after the handshake (section Pixel position). A field marked frame start in the table below applies so. It also places its status word in a register that the ring copies into its snapshot when the acknowledge lands. A ring_load while a handshake is in progress does not change the holding register, still captures the status, and sets ``load_overrun``. A handshake takes at most 6 ring clocks.
 
 The soft resets act at once from the holding register into the reset synchronizers of their domains, and never wait for a handshake or a frame start. scan_mode masks both, because the holding register is part of a scan chain. While core_soft_reset is set, a ring_load is taken even though the held core cannot finish the handshake, so that a later load can release the reset. The core's pending and active configuration copies are reset by rst_n alone, so a soft reset keeps the programmed values. A handshake cut by a core reset is repeated when the reset ends, because the request is still high.
 
@@ -556,7 +563,7 @@ The soft resets act at once from the holding register into the reset synchronize
 
 The noise table resets to 256 for entries 0 to 23 and to ``256 - 32*(k-23)`` for entries 24 to 31.
 
-The status capture is the holding register in bits 471:0, the pending interrupt causes in bits 479:472 and the core's 40 offset registers in bits 519:480. The last two come from the snapshot of the last completed handshake.
+The status capture is the holding register before this load in bits 471:0, that is the word of the previous load (the reset values after rst_n), the pending interrupt causes in bits 479:472 and the core's 40 offset registers in bits 519:480. The last two come from the snapshot of the last completed handshake.
 
 Interrupts and status
 ~~~~~~~~~~~~~~~~~~~~~
@@ -620,7 +627,7 @@ The ring domain leaves reset two ring_clk edges after rst_n rises, or three when
 Link between the core and the pixel domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reset of one domain must not clear state that the other, running domain reads, so each side of a FIFO is cleared only by its own domain, synchronously, after a handshake of two levels.
+A reset of one domain must not clear state that the other, running domain reads, so each side of a FIFO is cleared only by its own domain, synchronously, after a handshake of two levels. The FIFO storage has no reset, since no word is read before it has been written.
 
 * ``core_link`` (core to pixel) rises when the core is out of reset, has initialized the memories and sees ``pix_link`` low. It falls at a core reset, or when the core sees ``pix_link`` fall.
 * ``pix_link`` (pixel to core) rises when the pixel domain is out of reset and sees ``core_link`` high. It falls at a pixel reset, or when the pixel domain sees ``core_link`` fall.
@@ -783,7 +790,7 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 40.0
      - 1.47
      - 44.90
-   * - pix_in_data, pix_in_fv, pix_in_lv, ring_in, ring_load
+   * - pix_in_data, pix_in_fv, pix_in_lv, ring_in, ring_load, scan_en
      - shift, capture
      - core_clk rising
      - 1.0
@@ -896,6 +903,8 @@ Test clock
 
 In the test modes the pixel and ring trees take core_clk at their clock multiplexers, and their registers meet the core registers on clk_test. Each multiplexer's test input is taken from the core tree at the branch whose arrival, with the tree below the multiplexer, brings that tree's registers nearest the core registers' mean, so that those paths need few hold cells.
 
+scan_en is a tester input like the others. It falls after the last shift edge and rises after the capture edge, from 0.76 ns after the core_clk edge at the partition pin, while that edge reaches the registers up to 4.1 ns after the pin at the slow corner. The scan step therefore puts six sg13g2_dlygate4sd3_1 cells (``u_scan_enable_delay_0`` to ``_5``, about 4.5 ns at the slow corner and 2 ns at the fast one) between the port and every SCE pin, so that each register and clock gate still sees the old value at its edge. Setup is not at risk, since the period is 40 ns.
+
 Repair
 ~~~~~~
 
@@ -939,9 +948,9 @@ Black-level ECO
 
 The production revision is made as an ECO on the frozen design. Its RTL, model and test changes are patches in ``eco/``, which ``make eco`` applies to a copy of the checkout, so the frozen tree and the database that it builds stay as they are. The ECO stage starts from the frozen partition's final database and changes only the cone in front of the 12 level_small registers. No flip-flop is added, so the scan chains, the clock trees and the latency stay those of the frozen design.
 
-The cone is synthesized from the patched black_level alone onto the cell kinds of the spare pool. It takes ``pixel_small``, bit 0 of ``pixel_x`` and ``pixel_row``, the 40 offset registers, ``frame_start`` and bits 9:0 of the pending offsets:
+The cone is synthesized from the patched black_level alone onto the cell kinds of the spare pool. It takes ``pixel_small``, bit 0 of ``pixel_x`` and ``pixel_row`` and the 40 offset registers:
 
-* a select of the channel's offset (10 sg13g2_mux4_1, and 10 sg13g2_mux2_1 for the pending copy of channel 0)
+* a select of the channel's offset (10 sg13g2_mux4_1)
 * a 12-bit subtraction with its borrow chain
 * a clamp at 0 in front of each level_small register
 
