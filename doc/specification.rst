@@ -903,7 +903,7 @@ Test clock
 
 In the test modes the pixel and ring trees take core_clk at their clock multiplexers, and their registers meet the core registers on clk_test. Each multiplexer's test input is taken from the core tree at the branch whose arrival, with the tree below the multiplexer, brings that tree's registers nearest the core registers' mean, so that those paths need few hold cells.
 
-scan_en is a tester input like the others. It falls after the last shift edge and rises after the capture edge, from 0.76 ns after the core_clk edge at the partition pin, while that edge reaches the registers up to 4.1 ns after the pin at the slow corner. The scan step therefore puts six sg13g2_dlygate4sd3_1 cells (``u_scan_enable_delay_0`` to ``_5``, about 4.5 ns at the slow corner and 2 ns at the fast one) between the port and every SCE pin, so that each register and clock gate still sees the old value at its edge. Setup is not at risk, since the period is 40 ns.
+scan_en is a tester input like the others. It falls after the last shift edge and rises after the capture edge, from 0.76 ns after the core_clk edge at the partition pin. Without a delay, 32 registers of the ring, whose tree is the deepest in the test modes, missed hold at their SCE by up to 0.435 ns at the slow corner and 0.103 ns at the fast one on placement estimates. The scan step therefore puts three sg13g2_dlygate4sd3_1 cells (``u_scan_enable_delay_0`` to ``_2``, fixed against buffer removal) between the port and every SCE pin. The falling-edge capture registers see scan_en within half the 40 ns test period, and they keep the least setup, 5.9 ns before the delay was added.
 
 Repair
 ~~~~~~

@@ -58,10 +58,15 @@ foreach inst [$block getInsts] {
 puts "SCE pins connected to scan_en: $connected"
 
 # SCAN ENABLE DELAY
-# The tester changes scan_en from 0.76 ns after the core_clk edge at the pins,
-# and that edge reaches the registers up to 4.1 ns later at the slow corner. Six
-# delay cells at the port keep the old value at every SCE until its edge has passed.
+# The tester changes scan_en from 0.76 ns after the core_clk edge at the pins.
+# Without a delay, 32 ring registers missed hold at their SCE by up to 0.435 ns
+# at the slow corner on placement estimates, since the ring tree is the deepest
+# in the test modes. Three delay cells at the port cover that, and the
+# falling-edge capture registers, which see scan_en within half the 40 ns test
+# period, keep more than 3 ns of setup. The cells are fixed, or the floorplan's
+# buffer removal would take them out.
 set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_stages 3
 set delayed [odb::dbNet_create $block scan_en_delayed]
 set moved 0
 foreach pin [$scan_enable getITerms] {
@@ -70,9 +75,10 @@ foreach pin [$scan_enable getITerms] {
   incr moved
 }
 set tap $scan_enable
-for { set stage 0 } { $stage < 6 } { incr stage } {
+for { set stage 0 } { $stage < $delay_stages } { incr stage } {
   set cell [odb::dbInst_create $block $delay_master u_scan_enable_delay_$stage]
-  if { $stage == 5 } {
+  $cell setDoNotTouch 1
+  if { $stage == $delay_stages - 1 } {
     set next $delayed
   } else {
     set next [odb::dbNet_create $block scan_enable_tap_[expr { $stage + 1 }]]
