@@ -77,7 +77,6 @@ foreach pin [$scan_enable getITerms] {
 set tap $scan_enable
 for { set stage 0 } { $stage < $delay_stages } { incr stage } {
   set cell [odb::dbInst_create $block $delay_master u_scan_enable_delay_$stage]
-  $cell setDoNotTouch 1
   if { $stage == $delay_stages - 1 } {
     set next $delayed
   } else {
@@ -85,6 +84,7 @@ for { set stage 0 } { $stage < $delay_stages } { incr stage } {
   }
   [$cell findITerm A] connect $tap
   [$cell findITerm X] connect $next
+  $cell setDoNotTouch 1
   set tap $next
 }
 puts "SCE pins behind the scan enable delay: $moved"
