@@ -107,6 +107,7 @@ module flambeau_core #(
     wire         grid_bank;
     wire         grid_build_start;
     wire         grid_build_default;
+    wire [15:0]  grid_build_ratio;
     wire         grid_build_done;
     wire         sums_clear_start;
     wire         sums_clear_done;
@@ -143,7 +144,6 @@ module flambeau_core #(
     wire [11:0]  config_est_high;
     wire [11:0]  config_est_min_count;
     wire [7:0]   config_clip_limit;
-    wire [15:0]  config_default_ratio;
     wire [39:0]  sent_black_level_offset;
     wire         config_load;
 
@@ -267,6 +267,7 @@ module flambeau_core #(
         .grid_bank(grid_bank),
         .grid_build_start(grid_build_start),
         .grid_build_default(grid_build_default),
+        .grid_build_ratio(grid_build_ratio),
         .grid_build_done(grid_build_done),
         .sums_clear_start(sums_clear_start),
         .sums_clear_done(sums_clear_done),
@@ -297,7 +298,6 @@ module flambeau_core #(
         .config_est_high(config_est_high),
         .config_est_min_count(config_est_min_count),
         .config_clip_limit(config_clip_limit),
-        .config_default_ratio(config_default_ratio),
         .sent_black_level_offset(sent_black_level_offset),
         .config_load(config_load)
     );
@@ -368,9 +368,9 @@ module flambeau_core #(
         .config_est_low(config_est_low),
         .config_est_high(config_est_high),
         .config_est_min_count(config_est_min_count),
-        .config_default_ratio(config_default_ratio),
         .grid_build_start(grid_build_start),
         .grid_build_default(grid_build_default),
+        .grid_build_ratio(grid_build_ratio),
         .sums_clear_start(sums_clear_start),
         .grid_build_done(grid_build_done),
         .sums_clear_done(sums_clear_done),

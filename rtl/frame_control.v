@@ -23,6 +23,7 @@ module frame_control (
     output reg          grid_bank,
     output reg          grid_build_start,
     output reg          grid_build_default,
+    output reg  [15:0]  grid_build_ratio,    // held through the build
     input  wire         grid_build_done,
     output reg          sums_clear_start,
     input  wire         sums_clear_done,
@@ -53,7 +54,6 @@ module frame_control (
     output reg  [11:0]  config_est_high,
     output reg  [11:0]  config_est_min_count,
     output reg  [7:0]   config_clip_limit,
-    output reg  [15:0]  config_default_ratio,
     output reg  [39:0]  sent_black_level_offset,
     output wire         config_load
 );
@@ -109,6 +109,7 @@ module frame_control (
     wire [7:0]  cause_clear;
     reg  [7:0]  irq_mask;
     reg         active_est_enable;
+    reg  [15:0] config_default_ratio;
 
     // PENDING CONFIGURATION
 
@@ -360,14 +361,18 @@ module frame_control (
         if (!rst_n) begin
             grid_build_start <= 1'b0;
             grid_build_default <= 1'b1;
+            grid_build_ratio <= 16'd4096;
             sums_clear_start <= 1'b0;
             curve_init_start <= 1'b0;
             hist_clear_start <= 1'b0;
             curve_build_start <= 1'b0;
         end else begin
             grid_build_start <= init_start | (drain_finish & end_grid_build);
+            // The default is taken in the cycle that decides the build, so a
+            // default that lands in that cycle counts for the next build only
             if (init_start | drain_finish) begin
                 grid_build_default <= init_start | default_pending;
+                grid_build_ratio <= config_default_ratio;
             end
             sums_clear_start <= init_start | (drain_finish & ~end_grid_build);
             // The identity curve pass clears HIST as well

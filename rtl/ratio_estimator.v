@@ -13,9 +13,9 @@ module ratio_estimator (
     input  wire [11:0] config_est_low,
     input  wire [11:0] config_est_high,
     input  wire [11:0] config_est_min_count,
-    input  wire [15:0] config_default_ratio,
     input  wire        grid_build_start,
     input  wire        grid_build_default,  // valid with grid_build_start
+    input  wire [15:0] grid_build_ratio,    // held through the build
     input  wire        sums_clear_start,
     output reg         grid_build_done,
     output reg         sums_clear_done,
@@ -115,7 +115,6 @@ module ratio_estimator (
     wire [8:0]  build_address;
     reg  [1:0]  build_read_delay;
     reg  [63:0] knot_word;
-    reg  [15:0] build_ratio;         // default ratio as the build started
     reg  [11:0] build_min_count;
 
     // DIVIDER
@@ -454,14 +453,12 @@ module ratio_estimator (
 
     // BUILD SETTINGS
 
-    // A load may land during a build, and the configuration may change once
-    // the frame has drained, so a build keeps the values it started with
+    // The configuration may change once the frame has drained, so a build
+    // keeps the minimum count it started with
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            build_ratio <= 16'd0;
             build_min_count <= 12'd0;
         end else if (grid_build_start) begin
-            build_ratio <= config_default_ratio;
             build_min_count <= config_est_min_count;
         end
     end
@@ -472,6 +469,6 @@ module ratio_estimator (
     assign grid_read_address = knot_address;
     assign grid_write_enable = build_active & knot_end;
     assign grid_write_address = knot_address;
-    assign grid_write_data = build_default ? {4{build_ratio}} : knot_word;
+    assign grid_write_data = build_default ? {4{grid_build_ratio}} : knot_word;
 
 endmodule
