@@ -74,7 +74,7 @@ Status capture
    * - 519:480
      - the core's four black-level offset registers
 
-Bits 519:472 are the core's values as sent at the end of the previous handshake. Reading current status therefore takes two loads, the second of which can repeat the same configuration. The offsets read back are those of the configuration that the core has loaded: during a frame that frame's, and in blanking those of the next frame once the pixel domain has taken its copy. The frozen revision holds them without effect on the pixels. The production revision subtracts them from the small sample, each in its own Bayer channel ``c = 2*(y mod 2) + (x mod 2)``, with a clamp at 0, from the frame to which their handshake applies (see Where requests meet). Both soft resets keep them, and only rst_n clears them to 0.
+Bits 519:472 are the core's values as sent at the end of the previous handshake. Reading current status therefore takes two loads, the second of which can repeat the same configuration. The offsets read back are those of the configuration that the core has loaded. During a frame they are that frame's. The next frame's copy is loaded in blanking once the pixel domain has taken it and the core has drained the last frame, at the earliest 3 pixel clocks and 97 core clocks after the padding line. The frozen revision holds them without effect on the pixels. The production revision subtracts them from the small sample, each in its own Bayer channel ``c = 2*(y mod 2) + (x mod 2)``, with a clamp at 0, from the frame to which their handshake applies (see Where requests meet). Both soft resets keep them, and only rst_n clears them to 0.
 
 Interrupts
 ~~~~~~~~~~

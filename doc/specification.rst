@@ -408,7 +408,7 @@ No memory content is trusted after reset. After the core leaves reset, frame_con
 Blanking budgets
 ~~~~~~~~~~~~~~~~
 
-Both builds start 96 core clocks after the end-of-frame word reaches the core, when the padding line has left tone mapping, and the grid build writes the default ratio that has landed by then. The grid build takes at most 153 knots x 4 channels x 32 core clocks plus a 512-clock CS clear, under 20,100 core clocks. The curve build takes at most 32 tiles x 200 core clocks, 6,400 core clocks, and runs beside it.
+Both builds start 96 core clocks after the end-of-frame word reaches the core, when the padding line has left tone mapping. The grid build is decided in the cycle before it starts and writes the default ratio that had landed before that cycle. A default that lands in that cycle or later is written by the next frame end's build. The grid build takes at most 153 knots x 4 channels x 32 core clocks plus a 512-clock CS clear, under 20,100 core clocks. The curve build takes at most 32 tiles x 200 core clocks, 6,400 core clocks, and runs beside it.
 
 The end-of-frame word leaves pixel_capture right after the padding line, which ends one line period after the end of the last line, and reaches the core within 3 pixel clocks. With the 96-clock drain the builds therefore end at most one line period and 20,200 core clocks after the last line, and the next frame's first line must not start earlier. At the rated clocks 20,200 core clocks are about 9,450 pixel clocks. The rule of 10 line periods covers this for lines of at least 1,050 pixel clocks, and ten nominal lines of 1650 pixel clocks leave 5,400 pixel clocks to spare. With the nominal 40 blanking lines the builds use under a seventh of the blanking. If a frame starts while a build or a memory clear still runs, frame_control takes no word from the input FIFO until it ends, and words that find the FIFO full are dropped with ``input_overflow``.
 
