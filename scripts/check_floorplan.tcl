@@ -778,6 +778,69 @@ proc check_scan_enable { subject instances expected_master } {
 check_scan_enable "clock gate SCE" $clock_gates sg13g2_slgcp_1
 check_scan_enable "scan flip-flop SCE" $scan_flops sg13g2_sdf*
 
+# SCAN ENABLE DELAY
+# Every SCE is fed through the scan step's three delay cells, with only
+# buffers between them, so that scan_en meets hold in the test modes.
+proc buffered_source { net } {
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return "port [$bterm getName]"
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" } {
+      return "open"
+    }
+    set inst [$driver getInst]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      return "pin [$inst getName]/[[$driver getMTerm] getName]"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "open"
+}
+
+set delay_stages 3
+set delay_faults {}
+set expected "port scan_en"
+for { set stage 0 } { $stage < $delay_stages } { incr stage } {
+  set name u_scan_enable_delay_$stage
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    lappend delay_faults "$name missing"
+    break
+  }
+  if { [[$inst getMaster] getName] != "sg13g2_dlygate4sd3_1" || ![$inst isDoNotTouch] } {
+    lappend delay_faults "$name is [[$inst getMaster] getName], fixed [$inst isDoNotTouch]"
+  }
+  set source [buffered_source [[$inst findITerm A] getNet]]
+  if { $source != $expected } {
+    lappend delay_faults "$name/A from $source, not $expected"
+  }
+  set expected "pin $name/X"
+}
+set behind 0
+foreach inst [concat $clock_gates $scan_flops] {
+  set source [buffered_source [[$inst findITerm SCE] getNet]]
+  if { $source == $expected } {
+    incr behind
+  } elseif { [llength $delay_faults] < 5 } {
+    lappend delay_faults "[plain_name $inst]/SCE from $source"
+  }
+}
+set sce_count [expr { [llength $clock_gates] + [llength $scan_flops] }]
+set figure "$behind of $sce_count SCE pins behind $delay_stages delay cells"
+if { [llength $delay_faults] > 0 } {
+  append figure "; [join [lrange $delay_faults 0 4] {; }]"
+}
+report [expr { [llength $delay_faults] == 0 && $behind == $sce_count && $sce_count > 0 }] "scan enable delay" $figure
+
 # CHAINS
 # Chain k runs from pix_in_data[k] to pix_out_data[k] and is traced back from
 # the output through scan inputs and lockup latches. A first synchronizer stage
