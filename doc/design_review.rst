@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. Five faults found by driving the pins of both revisions against the documents are F1 to F5, and a review of their repair by one reviewer who had no part in it, with the requirements, the documents and the change, added FR-1 to FR-4. For F1 to F5 and FR-1 to FR-4 the last column names the bench run that covers the case, which fails on the design before the repair and passes after it, and the record build of the repaired design (run "one configuration a frame"). The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - DR-6
      - Only ring-domain copies of the 40 reserved bits survive synthesis, so the ECO would need a new 40-bit crossing and new flip-flops.
      - serious
-     - 40 core-domain registers in black_level, loaded at frame start and read back through the status capture.
+     - 40 core-domain registers in black_level, loaded with the rest of a frame's configuration before its first pixel and read back through the status capture.
      - release 1.1: bench run ``ring`` reads back all 40 bits on all four levels, and ``signoff`` frozen on flambeau_core_eco keeps the clock tree with 0 changes (E6)
    * - DR-7
      - The ring leaves reset two ring_clk edges after rst_n rises, so the first two bits shifted are lost.
@@ -75,8 +75,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - SR-1
      - A pixel soft reset asynchronously clears the core side of the input FIFO while the core reads it, so core registers can see the empty flag change inside their setup window.
      - serious
-     - Each FIFO side is cleared only by its own domain, synchronously, through a two-level link (core_link, pix_link). Streaming restarts after both links are up.
-     - release 1.1: bench run ``reset_sweep`` on all four levels, passing
+     - Each FIFO side is cleared only by its own domain, synchronously, through a two-level link (core_link, pix_link). Streaming restarts after both links are up. The FIFO storage has no reset (F2).
+     - release 1.1: bench run ``reset_sweep`` on all four levels, passing. Since F2, ``reset_sweep`` also lands a pixel soft reset on the third pixel clock of a frame, as its first word crosses the input FIFO, and ``soft_resets`` checks the output pixels sent after a core soft reset in mid-line
    * - SR-2
      - After rst_n the default grid holds the reset ratio. A ratio programmed later waits for a frame start and is never written, so dark or saturated knots keep the old ratio.
      - serious
@@ -100,7 +100,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - E3
      - The offsets load at the frame start, which comes with the frame's first pixel, so that pixel took the previous frame's offset. An offset could also act within the frame in which it is written, or be lost at a soft reset.
      - serious
-     - Channel 0, the first pixel's channel, takes the pending copy while the frame start loads it. The offsets are reset by rst_n only.
+     - The offsets are loaded with the rest of the frame's configuration once no frame is in the core, before the frame's first pixel (F1). The offsets are reset by rst_n only.
      - release 1.1: ECO bench runs ``soft_resets`` (offsets written in mid-frame, both soft resets, read back after each) and ``ring`` (every offset bit read back and applied) on both ECO levels, passing. The copies that apply an offset one frame early or clear it at a core soft reset were run in run "black-level ECO" and failed ``soft_resets``
    * - E4
      - Logic added in front of the level_small registers could add a pipeline stage and move the latency.
@@ -172,3 +172,48 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The tree stage lifts the case analysis of scan_en and scan_mode while it repairs slew, capacitance and fanout, as the resize stage does, and so does the repair round on the routed wires.
      - ``signoff`` slew, capacitance and fanout on flambeau_core
+   * - F1
+     - A load that lands between a frame's fv rise and its first pixel, or whose handshake meets the pop of the frame's first word, gives the frame the old width and height with the new steps, noise table, thresholds and offsets, because geometry, image fields and offsets were taken at three moments.
+     - serious
+     - Every image field and the offsets are copied with the geometry request that the pixel domain takes between frames, and the acknowledged copy is loaded once no frame is in the core. A frame runs on the configuration pending at its fv rise.
+     - bench run ``ring``: a load 250 pixel clocks after an fv rise that changes the width from 64 to 96 with every other field, and eight loads whose handshake meets a frame's first pop; each frame must match the model on one configuration
+   * - F2
+     - A pixel soft reset three pixel clocks after a frame's first pixel clears the input FIFO entry that the core is popping. The zero word adds a count to HIST tile (7,3), and the curves of the next complete frame differ by up to about 300 codes at clip limit 255.
+     - serious
+     - The FIFO storage has no reset. Only the pointers are cleared, each by its own side.
+     - bench runs ``reset_sweep`` (the soft reset at four offsets, two complete frames checked after each) and ``soft_resets`` (output pixels after a core soft reset in mid-line)
+   * - F3
+     - The end-of-frame word waited for fv to fall, so with fv high 8.2 line periods after the last line the builds ran into the next frame, whose first pixels came out 0 with input_overflow.
+     - serious
+     - The end-of-frame word follows the padding line. Lines before fv falls are dropped with line_error, and a new frame needs an fv rise.
+     - bench runs ``blanking`` (fv high 8.2 lines, next frame ten lines on, frame_end within 16 pixel clocks of the padding line) and ``cut`` (fv falling 1,000 pixel clocks late, two extra lines)
+   * - F4
+     - A default build wrote the live default ratio, so a default landing during the build, or with the load that ends a core soft reset, gave a grid of two ratios.
+     - serious
+     - The build writes the default taken when it was decided, held through the build.
+     - bench run ``grid``: a second default at knot 75 of a default build, and a new default with the load that ends a core soft reset
+   * - F5
+     - scan_en was held by case analysis in shift and capture, so no path from it was timed, although the tester changes it between the last shift edge and the capture edge.
+     - serious
+     - scan_en is a tester input in both test modes at both levels, and three fixed delay cells at its port cover hold.
+     - ``signoff`` slack in shift and capture at both levels. On the clock tree stage's placement estimates, 5 SCE pins miss hold by up to 0.125 ns at slow without the delay cells, and every SCE passes with them (hold +1.795 ns slow, +1.008 ns fast)
+   * - FR-1
+     - The scan step's first delay cells were not fixed, and the floorplan's buffer removal deleted them, while the floorplan check traced through delay cells and passed without them.
+     - serious
+     - The cells are fixed, and the floorplan check requires every SCE behind the three cells.
+     - ``make check-floorplan`` in CI, seen to fail on a database without the cells
+   * - FR-2
+     - The planned six cells took 3.5 ns at slow, less than the 4.5 ns stated, and made the falling-edge capture registers' setup tight.
+     - minor
+     - Three cells, sized from the measured miss without them. The specification gives the measured figures.
+     - ``signoff`` slack in shift and capture at both levels
+   * - FR-3
+     - The offsets read back in blanking were stated to change when the pixel domain took the copy, while the core loads it only after its 96-clock drain.
+     - minor
+     - The interface states the earliest load, 3 pixel clocks and 97 core clocks after the padding line.
+     - bench run ``ring``, status captures in blanking
+   * - FR-4
+     - A default that lands in the cycle that decides a build was written by that build and stayed pending for the next, or missed a build stated to write it.
+     - minor
+     - The default is taken in the deciding cycle, with the decision, and one that lands in that cycle counts for the next build.
+     - no bench run lands a handshake in that one core cycle, so the case rests on reading the RTL. The run ``grid`` covers defaults that land before a build and during one
