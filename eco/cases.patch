@@ -187,15 +187,15 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -211,7 +360,6 @@
+@@ -213,7 +362,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
-         self.snapshot_offsets = self.model.offsets
+         self.snapshot_offsets = loaded
 -        self.snapshot_offsets_known = not self.offsets_unsure
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -269,7 +417,6 @@
+@@ -271,7 +419,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -311,6 +458,11 @@
+@@ -313,6 +460,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -385,14 +537,12 @@
+@@ -387,14 +539,12 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -230,15 +230,15 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -484,7 +634,6 @@
+@@ -486,7 +636,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
-         self.snapshot_offsets = m.offsets
+         self.snapshot_offsets = before["black_level_offset"]
 -        self.snapshot_offsets_known = not self.offsets_unsure
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -495,7 +644,6 @@
+@@ -497,7 +646,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -246,7 +246,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -558,7 +706,7 @@
+@@ -560,7 +708,7 @@
  
  def workload():
      case = Case("workload")
@@ -255,7 +255,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -642,8 +790,14 @@
+@@ -644,8 +792,14 @@
  
  def grid():
      case = Case("grid")
@@ -271,7 +271,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -658,6 +812,17 @@
+@@ -660,6 +814,17 @@
      case.ring(held)
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
@@ -289,7 +289,7 @@
      return case
  
  
-@@ -749,7 +914,15 @@
+@@ -751,7 +916,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -203,14 +203,16 @@ class Case:
         return value, mask
 
     def handshake(self, fields, racing=0):
+        """Handshake outside a frame, when the core has loaded the pending copy."""
         before = self.model.irq_pending
         unsure = self.unsure
+        loaded = self.model.pending["black_level_offset"]
         self.model.program(fields)
         after = self.model.irq_pending
         self.unsure &= ~fields["irq_clear"] & 0xFF
         self.snapshot_irq = after
         self.snapshot_unknown = (before ^ after) | unsure | racing
-        self.snapshot_offsets = self.model.offsets
+        self.snapshot_offsets = loaded
         self.snapshot_offsets_known = not self.offsets_unsure
 
     def irq_expectation(self):
@@ -483,7 +485,7 @@ class Case:
         m.program(fields)
         self.snapshot_irq = m.irq_pending
         self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
-        self.snapshot_offsets = m.offsets
+        self.snapshot_offsets = before["black_level_offset"]
         self.snapshot_offsets_known = not self.offsets_unsure
         loaded = copy.deepcopy(m)
         m.pending = before
