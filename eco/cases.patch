@@ -7,7 +7,7 @@
  import math
  import os
  import sys
-@@ -158,6 +159,158 @@
+@@ -177,6 +178,158 @@
      return fm.pack_noise_table(entries)
  
  
@@ -166,7 +166,7 @@
  # CASE
  
  class Case:
-@@ -185,9 +338,7 @@
+@@ -204,9 +357,7 @@
          self.snapshot_irq = 0
          self.snapshot_unknown = 0
          self.snapshot_offsets = 0
@@ -176,7 +176,7 @@
          self.measured_period = 1650
  
      def step(self, op, argument=0):
-@@ -197,9 +348,7 @@
+@@ -216,9 +367,7 @@
  
      def capture(self):
          value = fm.status_capture(self.holding, self.snapshot_irq, self.snapshot_offsets)
@@ -187,7 +187,7 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -213,7 +362,6 @@
+@@ -232,7 +381,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
          self.snapshot_offsets = loaded
@@ -195,7 +195,7 @@
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -271,7 +419,6 @@
+@@ -290,7 +438,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -313,6 +460,11 @@
+@@ -332,6 +479,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -387,14 +539,12 @@
+@@ -429,14 +581,12 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -230,7 +230,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -486,7 +636,6 @@
+@@ -531,7 +681,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -238,7 +238,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -497,7 +646,6 @@
+@@ -542,7 +691,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -246,7 +246,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -560,7 +708,7 @@
+@@ -605,7 +753,7 @@
  
  def workload():
      case = Case("workload")
@@ -255,7 +255,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -644,8 +792,14 @@
+@@ -716,8 +864,14 @@
  
  def grid():
      case = Case("grid")
@@ -271,7 +271,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -660,6 +814,17 @@
+@@ -732,6 +886,17 @@
      case.ring(held)
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
@@ -289,7 +289,7 @@
      return case
  
  
-@@ -751,7 +916,15 @@
+@@ -823,7 +988,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -32,6 +32,7 @@ module flambeau_tb;
   localparam STEP_WATCHDOG = 14;
 
   localparam EVENT_RESET = 1;
+  localparam EVENT_LAND = 3;
 
   // SCENE MODES
   localparam NORMAL = 0;
@@ -141,7 +142,7 @@ module flambeau_tb;
   reg [8*256-1:0] cases_dir;
   reg [8*320-1:0] path;
   reg [63:0] steps [0:MAX_STEPS-1];
-  reg [191:0] frames [0:MAX_FRAMES-1];
+  reg [255:0] frames [0:MAX_FRAMES-1];
   reg [519:0] rings [0:4*MAX_RINGS-1];
   reg [11:0] expected [0:MAX_PIXELS-1];
 
@@ -382,8 +383,15 @@ module flambeau_tb;
   integer grid_timed_frames = 0;
   integer grid_builds = 0;
 
+  function integer frame_lead;
+    input [255:0] descriptor;
+    begin
+      frame_lead = descriptor[202:192] == 0 ? LEAD : descriptor[202:192];
+    end
+  endfunction
+
   task apply_pixel_period;
-    input [191:0] descriptor;
+    input [255:0] descriptor;
     begin
       if (descriptor[167:152] == 1)
         pix_period = 2.0 * core_period;
@@ -393,7 +401,7 @@ module flambeau_tb;
   endtask
 
   task start_curve_timing;
-    input [191:0] descriptor;
+    input [255:0] descriptor;
     begin
       last_line_end_ns = $realtime;
       line_period_ns = descriptor[31:21] * pix_period;
@@ -446,7 +454,7 @@ module flambeau_tb;
 
   task drive_frame;
     input first;
-    reg [191:0] d;
+    reg [255:0] d;
     integer width;
     integer height;
     integer period;
@@ -493,7 +501,7 @@ module flambeau_tb;
       #(input_delay);
       pix_in_fv = 1'b1;
       pix_in_lv = 1'b0;
-      repeat (LEAD - 1)
+      repeat (frame_lead(d) - 1)
         @(posedge pix_in_clk);
 
       // Lines
@@ -582,7 +590,7 @@ module flambeau_tb;
   endtask
 
   task open_output_frame;
-    reg [191:0] d;
+    reg [255:0] d;
     begin
       d = frames[current_frame];
       out_frame = current_frame;
@@ -925,7 +933,7 @@ module flambeau_tb;
 
   task frame_with_event;
     input [55:0] argument;
-    reg [191:0] d;
+    reg [255:0] d;
     integer target;
     integer start;
     real offset;
@@ -939,7 +947,7 @@ module flambeau_tb;
           drive_frame(1'b0);
           begin
             wait (frame_started);
-            target = frame_start_edge + LEAD + d[109:100] * d[31:21] + d[120:110];
+            target = frame_start_edge + frame_lead(d) + d[109:100] * d[31:21] + d[120:110];
             while (pix_edge < target)
               @(posedge pix_in_clk);
             #(offset);
@@ -947,10 +955,13 @@ module flambeau_tb;
           end
         join
       end else begin
-        // The ring clock is realigned so that the load lands on the chosen pixel
+        // The ring clock is realigned so that the load lands on the chosen pixel.
+        // A landing load is placed from the fv rise, the others from the first line.
         @(posedge pix_in_clk);
         start = pix_edge + (522.0 * ring_period + 2000.0) / pix_period;
-        target = start + LEAD + d[109:100] * d[31:21] + d[120:110];
+        target = start + d[109:100] * d[31:21] + d[120:110];
+        if (argument[55:48] != EVENT_LAND)
+          target = target + frame_lead(d);
         target_time = pix_edge_time + (target - pix_edge) * pix_period + offset;
         planned_start_edge = start;
         fork
@@ -958,6 +969,8 @@ module flambeau_tb;
           begin
             ring_align(target_time - 521.0 * ring_period);
             ring_access(1'b0);
+            if (d[220])
+              ring_access(1'b0);
           end
         join
       end

@@ -28,6 +28,11 @@ TWICE_CORE = 1               # pixel period code: exactly two core periods
 # start and their handshake just after it.
 LOAD_OFFSETS_PS = [40000] + list(range(56000, 76000, 2500)) + [100000]
 
+# Load edges after the launch of a frame's first pixel, 600 pixel clocks after
+# its fv rise. The handshake of some lands just before the pop of the frame's
+# first word, of some in the cycle of that pop, and of some just after it.
+FIRST_WORD_OFFSETS_PS = list(range(0, 40000, 5000))
+
 # BENCH STEPS
 STEP_END = 0
 STEP_RING = 1
@@ -47,6 +52,7 @@ STEP_WATCHDOG = 14
 
 EVENT_RESET = 1
 EVENT_LOAD = 2
+EVENT_LAND = 3
 
 FIGURE_LATENCY = 1
 FIGURE_WINDOW = 2
@@ -152,6 +158,19 @@ def pattern(odd):
             word |= 1 << bit
     word &= ~(3 << 462)
     return fields_of(word)
+
+
+def channel_offsets(*offsets):
+    return sum(offset << (10 * channel) for channel, offset in enumerate(offsets))
+
+
+def check_fields_show(model, rows, fields):
+    """A frame run at its own geometry on the other fields of a later load comes out differently."""
+    lines = len(rows[0])
+    expected = copy.deepcopy(model).run_frame(*rows, lines=lines)
+    mixed = copy.deepcopy(model)
+    mixed.pending = dict(fields, width=model.pending["width"], height=model.pending["height"])
+    assert mixed.run_frame(*rows, lines=lines) != expected
 
 
 def noise_table(entries):
@@ -324,7 +343,7 @@ class Case:
 
     def frame(self, scene, seed, period, lines=None, anomaly=None, accepted=True, checked=True,
               blank_lines=None, pixel_period=None, first=False, event=None, ring=None, window=False,
-              timed=False, grid_timed=False):
+              timed=False, grid_timed=False, lead=LEAD, follow=None):
         m = self.model
         enabled_before = m.irq_pending & m.irq_mask
         if ring is not None:
@@ -345,7 +364,9 @@ class Case:
         start = len(self.pixels)
         output_rows = 0
         at_start = event is not None and event[0] == "take"
-        cut = event is not None and not at_start
+        landing = event is not None and event[0] == "early"
+        cut = event is not None and not at_start and not landing
+        assert follow is None or (landing and event[0] == "early")
         latency_period = period if driven > 1 else self.measured_period
         grid_build = False
         curve_build = False
@@ -357,7 +378,7 @@ class Case:
                 output_rows = received
                 grid_build = True
                 self.measured_period = period
-            elif event is not None:
+            elif cut:
                 kind, row, _, _ = event
                 image = copy.deepcopy(m)
                 output = image.run_frame(large, small, lines=row + 1)
@@ -374,7 +395,28 @@ class Case:
                     self.measured_period = period
                     self.soft_effects(soft)
             else:
-                if self.deferred is not None:
+                if landing:
+                    fields = self.deferred
+                    self.deferred = None
+                    if event[0] == "early":
+                        # Handshake after the fv rise and ahead of the first word
+                        pending = m.pending
+                        self.handshake(fields, racing=(1 << fm.IRQ_GRID_SWAP) if m.swap_pending else 0)
+                        if follow is not None:
+                            # The next access lands in mid-frame and reads the frame's offsets
+                            assert follow["irq_clear"] == 0
+                            self.add_ring(follow, handshake=False)
+                            mid_irq = m.irq_pending | ((1 << fm.IRQ_GRID_SWAP) if m.swap_pending else 0)
+                            m.program(follow)
+                            self.snapshot_irq = mid_irq
+                            self.snapshot_unknown = self.unsure
+                            self.snapshot_offsets = pending["black_level_offset"]
+                        programmed = m.pending
+                        m.pending = pending
+                        grid_build = m.default_pending
+                        output = self.run(large, small, driven, anomaly)
+                        m.pending = programmed
+                elif self.deferred is not None:
                     deferred = self.deferred
                     self.deferred = None
                     assert deferred["irq_clear"] == 0
@@ -460,16 +502,19 @@ class Case:
         descriptor |= period_code << 152
         descriptor |= latency_period << 168
         descriptor |= output_rows << 179
+        descriptor |= (0 if lead == LEAD else lead) << 192
+        descriptor |= (1 if follow is not None else 0) << 220
         self.frames.append(descriptor)
 
         if event is not None:
-            kind, _, _, offset = event
-            code = EVENT_RESET if kind == "rst_n" else EVENT_LOAD
+            kind, _, pixel, offset = event
+            assert pixel < 1024  # bit 120 of the descriptor is grid_timed
+            code = EVENT_RESET if kind == "rst_n" else (EVENT_LAND if landing else EVENT_LOAD)
             self.step(STEP_FRAME_EVENT, (code << 48) | offset)
             self.estimate_ns += 60000
         else:
             self.step(STEP_FRAME, 1 if first else 0)
-        self.estimate_ns += (LEAD + driven * period + blank) * self.pixel_period
+        self.estimate_ns += (lead + driven * period + blank) * self.pixel_period
         if first:
             self.estimate_ns += 12000
 
@@ -543,7 +588,7 @@ class Case:
         with open(os.path.join(HERE, self.name + "_frames.hex"), "w") as out:
             out.write(note)
             for value in self.frames:
-                out.write("%048x\n" % value)
+                out.write("%064x\n" % value)
         with open(os.path.join(HERE, self.name + "_ring.hex"), "w") as out:
             out.write(note)
             for entry in self.rings:
@@ -639,6 +684,33 @@ def ring():
     case.ring(dict(errors, irq_mask=0x20, irq_clear=0))
     case.ring(dict(errors, irq_mask=0x40, irq_clear=0))
     case.ring(dict(errors, irq_mask=0x40, irq_clear=0))
+
+    # A load that lands after the fv rise applies from the next frame, whole.
+    # The access after it lands in mid-frame and reads back its offsets.
+    case.reset()
+    narrow = config(64, 32, irq_mask=0x00, black_level_offset=channel_offsets(16, 24, 32, 40))
+    wide = config(96, 32, noise_table=noise_table([(k * 23 + 40) % 257 for k in range(32)]), motion_threshold=900,
+                  l_sat=3900, est_low=100, est_high=3600, est_min_count=4, clip_limit=24,
+                  black_level_offset=channel_offsets(200, 150, 100, 50))
+    case.ring(narrow, first=True)
+    case.frame(0, 30, 200, first=True)
+    check_fields_show(case.model, case.rows(0, 31, 64, 32, 32, None), wide)
+    case.frame(0, 31, 200, lead=600, event=("early", 0, 250, 0), ring=wide, follow=wide)
+    case.frame(0, 32, 200)
+    case.ring(wide)
+    case.frame(0, 33, 200)
+
+    # Loads whose handshake meets the pop of the frame's first word
+    case.reset()
+    steady = config(64, 32, est_enable=0, motion_threshold=65535, l_sat=4095, noise_table=tables[0], irq_mask=0x00,
+                    black_level_offset=channel_offsets(5, 6, 7, 8))
+    case.ring(steady, first=True)
+    case.frame(3, 40, 1000, lines=8, first=True)
+    for index, offset in enumerate(FIRST_WORD_OFFSETS_PS):
+        moved = dict(steady, noise_table=tables[1], black_level_offset=channel_offsets(*[9 + index + 4 * c for c in range(4)]))
+        check_fields_show(case.model, case.rows(3, 41 + index, 64, 32, 8, None), moved)
+        case.frame(3, 41 + index, 1000, lines=8, lead=600, event=("early", 0, 602, offset), ring=moved, follow=steady)
+    case.ring(steady)
     return case
 
 
