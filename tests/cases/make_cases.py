@@ -33,6 +33,10 @@ LOAD_OFFSETS_PS = [40000] + list(range(56000, 76000, 2500)) + [100000]
 # first word, of some in the cycle of that pop, and of some just after it.
 FIRST_WORD_OFFSETS_PS = list(range(0, 40000, 5000))
 
+# Pixel clocks from the end of the padding line to a load whose handshake
+# lands near the middle of the 153 knots of a default build
+DEFAULT_BUILD_LANDING = 84
+
 # BENCH STEPS
 STEP_END = 0
 STEP_RING = 1
@@ -162,6 +166,18 @@ def pattern(odd):
 
 def channel_offsets(*offsets):
     return sum(offset << (10 * channel) for channel, offset in enumerate(offsets))
+
+
+def check_one_default(model, now, following, fields):
+    """A default build that took a later default part way changes the next frame."""
+    reference = copy.deepcopy(model)
+    reference.run_frame(*now)
+    expected = copy.deepcopy(reference).run_frame(*following)
+    broken = copy.deepcopy(reference)
+    grid = broken.grids[broken.grid_bank ^ 1]
+    for knot in range(fm.KNOTS_X * fm.KNOTS_Y // 2, fm.KNOTS_X * fm.KNOTS_Y):
+        grid[knot] = [fields["default_ratio"]] * 4
+    assert broken.run_frame(*following) != expected
 
 
 def check_fields_show(model, rows, fields):
@@ -364,8 +380,9 @@ class Case:
         start = len(self.pixels)
         output_rows = 0
         at_start = event is not None and event[0] == "take"
-        landing = event is not None and event[0] == "early"
+        landing = event is not None and event[0] in ("early", "late")
         cut = event is not None and not at_start and not landing
+        late = None
         assert follow is None or (landing and event[0] == "early")
         latency_period = period if driven > 1 else self.measured_period
         grid_build = False
@@ -416,6 +433,10 @@ class Case:
                         grid_build = m.default_pending
                         output = self.run(large, small, driven, anomaly)
                         m.pending = programmed
+                    else:
+                        late = fields
+                        grid_build = m.default_pending
+                        output = self.run(large, small, driven, anomaly)
                 elif self.deferred is not None:
                     deferred = self.deferred
                     self.deferred = None
@@ -457,6 +478,9 @@ class Case:
                 m.raise_cause(fm.IRQ_INPUT_OVERFLOW)
                 m.raise_cause(fm.IRQ_OUTPUT_UNDERRUN)
                 self.unsure |= 0x1F
+            if late is not None:
+                # Handshake inside the builds that follow the frame
+                self.handshake(late, racing=(1 << fm.IRQ_CURVES_DONE) if curve_build else 0)
             for row in output:
                 self.pixels.extend(row)
             if at_start:
@@ -732,6 +756,23 @@ def grid():
     case.ring(held)
     case.frame(1, 6, 144)
     case.frame(1, 7, 144)
+
+    # A default loaded while a default build runs waits for the next frame end
+    building = dict(held, default_ratio=3500)
+    case.ring(building)
+    later = dict(building, default_ratio=4600)
+    check_one_default(case.model, case.rows(1, 8, 128, 48, 48, None), case.rows(1, 9, 128, 48, 48, None), later)
+    case.frame(1, 8, 144, event=("late", 48, LEAD + 128 + DEFAULT_BUILD_LANDING, 0), ring=later)
+    case.frame(1, 9, 144)
+    case.frame(1, 10, 144)
+
+    # A default loaded with the end of a core soft reset
+    case.soft_ring(dict(later, core_soft_reset=1))
+    case.wait(2000)
+    released = dict(later, default_ratio=2800)
+    case.release(released)
+    case.frame(1, 11, 144, first=True)
+    case.frame(1, 12, 144)
     return case
 
 
