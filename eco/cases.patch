@@ -7,7 +7,7 @@
  import math
  import os
  import sys
-@@ -193,6 +194,158 @@
+@@ -207,6 +208,158 @@
      return fm.pack_noise_table(entries)
  
  
@@ -166,7 +166,7 @@
  # CASE
  
  class Case:
-@@ -220,9 +373,7 @@
+@@ -234,9 +387,7 @@
          self.snapshot_irq = 0
          self.snapshot_unknown = 0
          self.snapshot_offsets = 0
@@ -176,7 +176,7 @@
          self.measured_period = 1650
  
      def step(self, op, argument=0):
-@@ -232,9 +383,7 @@
+@@ -246,9 +397,7 @@
  
      def capture(self):
          value = fm.status_capture(self.holding, self.snapshot_irq, self.snapshot_offsets)
@@ -187,7 +187,7 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -248,7 +397,6 @@
+@@ -262,7 +411,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
          self.snapshot_offsets = loaded
@@ -195,7 +195,7 @@
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -306,7 +454,6 @@
+@@ -320,7 +468,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -348,6 +495,11 @@
+@@ -362,6 +509,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -450,14 +602,12 @@
+@@ -464,14 +616,12 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -230,7 +230,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -555,7 +705,6 @@
+@@ -569,7 +719,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -238,7 +238,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -566,7 +715,6 @@
+@@ -580,7 +729,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -246,7 +246,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -629,7 +777,7 @@
+@@ -643,7 +791,7 @@
  
  def workload():
      case = Case("workload")
@@ -255,7 +255,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -740,8 +888,14 @@
+@@ -754,8 +902,14 @@
  
  def grid():
      case = Case("grid")
@@ -271,7 +271,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -757,6 +911,17 @@
+@@ -771,6 +925,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -289,7 +289,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -864,7 +1029,15 @@
+@@ -878,7 +1043,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -33,6 +33,10 @@ LOAD_OFFSETS_PS = [40000] + list(range(56000, 76000, 2500)) + [100000]
 # first word, of some in the cycle of that pop, and of some just after it.
 FIRST_WORD_OFFSETS_PS = list(range(0, 40000, 5000))
 
+# Load edges after the third pixel clock of a frame, when its first word has
+# been written to the input FIFO but may not have been read
+FIRST_WORD_RESET_OFFSETS_PS = list(range(0, 20000, 5000))
+
 # Pixel clocks from the end of the padding line to a load whose handshake
 # lands near the middle of the 153 knots of a default build
 DEFAULT_BUILD_LANDING = 84
@@ -166,6 +170,16 @@ def pattern(odd):
 
 def channel_offsets(*offsets):
     return sum(offset << (10 * channel) for channel, offset in enumerate(offsets))
+
+
+def check_stray_count(model, now, following):
+    """One count more in the last tile's lowest bin changes the frame after the next."""
+    reference = copy.deepcopy(model)
+    reference.run_frame(*now)
+    broken = copy.deepcopy(model)
+    broken.histogram[fm.TILES_X * fm.TILES_Y - 1][0] += 1
+    broken.run_frame(*now)
+    assert broken.run_frame(*following) != reference.run_frame(*following)
 
 
 def check_one_default(model, now, following, fields):
@@ -936,6 +950,18 @@ def reset_sweep():
         case.release(base)
         case.frame(3, seed + 1, 80, first=True)
         seed += 2
+
+    # Pixel soft reset while the first word of a frame crosses the input FIFO
+    clipped = dict(base, clip_limit=255)
+    case.ring(clipped)
+    for offset in FIRST_WORD_RESET_OFFSETS_PS:
+        soft = dict(clipped, pix_soft_reset=1)
+        case.frame(3, seed, 80, event=("load", 0, 3, offset), ring=soft)
+        case.release(clipped)
+        check_stray_count(case.model, case.rows(3, seed + 1, 64, 32, 32, None), case.rows(3, seed + 2, 64, 32, 32, None))
+        case.frame(3, seed + 1, 80, first=True)
+        case.frame(3, seed + 2, 80)
+        seed += 3
     return case
 
 
