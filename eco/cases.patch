@@ -230,7 +230,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -569,7 +719,6 @@
+@@ -574,7 +724,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -238,7 +238,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -580,7 +729,6 @@
+@@ -585,7 +734,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -246,7 +246,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -643,7 +791,7 @@
+@@ -648,7 +796,7 @@
  
  def workload():
      case = Case("workload")
@@ -255,7 +255,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -754,8 +902,14 @@
+@@ -759,8 +907,14 @@
  
  def grid():
      case = Case("grid")
@@ -271,7 +271,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -771,6 +925,17 @@
+@@ -776,6 +930,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -289,7 +289,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -878,7 +1043,15 @@
+@@ -883,7 +1048,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -4,6 +4,7 @@ module flambeau_tb;
 
   // LIMITS AND TIMING
   localparam K = 36;
+  localparam END_CLOCKS = 16; // padding line end to frame_end on irq
   localparam FV_LEAD = 33; // fv rises when capture has registered row 1
   localparam LEAD = 8;
   localparam TRAIL = 4;
@@ -11,7 +12,7 @@ module flambeau_tb;
   localparam MAX_STEPS = 512;
   localparam MAX_FRAMES = 64;
   localparam MAX_RINGS = 64;
-  localparam MAX_PIXELS = 262144;
+  localparam MAX_PIXELS = 524288;
   localparam MAX_ROWS = 1024;
 
   // STEPS WRITTEN BY make_cases.py
@@ -383,6 +384,37 @@ module flambeau_tb;
   integer grid_timed_frames = 0;
   integer grid_builds = 0;
 
+  // FRAME END TIMING
+  // The end-of-frame word leaves right after the padding line, which starts
+  // one line period after the last line, and frame_end reaches irq two core
+  // clocks after the word's pop. The case data marks a frame as end-timed only
+  // when frame_end alone is enabled and irq is low until then.
+  reg end_timing = 1'b0;
+  reg end_seen = 1'b0;
+  integer end_row_edge = 0;
+  integer end_irq_edge = 0;
+
+  task start_end_timing;
+    input integer row;
+    begin
+      end_seen = 1'b0;
+      if (irq !== 1'b0) begin
+        $sformat(message, "irq is %b at the end of the last line of frame %0d, so its frame end cannot be timed", irq, frame_index);
+        report;
+      end else begin
+        end_timing = 1'b1;
+        end_row_edge = in_row_edge[row];
+      end
+    end
+  endtask
+
+  always @(posedge irq)
+    if (end_timing) begin
+      end_timing = 1'b0;
+      end_seen = 1'b1;
+      end_irq_edge = pix_edge;
+    end
+
   function integer frame_lead;
     input [255:0] descriptor;
     begin
@@ -461,6 +493,8 @@ module flambeau_tb;
     integer lines;
     integer anomaly_row;
     integer anomaly_length;
+    integer fv_hold;
+    integer last_row;
     integer y;
     integer column;
     integer length;
@@ -475,6 +509,8 @@ module flambeau_tb;
       lines = d[73:64];
       anomaly_row = d[83:74];
       anomaly_length = d[94:84];
+      fv_hold = d[218:203];
+      last_row = (lines < height ? lines : height) - 1;
       apply_pixel_period(d);
       current_frame = frame_index;
       abort_frame = 1'b0;
@@ -529,6 +565,9 @@ module flambeau_tb;
             line_intervals = line_intervals + width - 1;
           end
           if ((y == lines - 1 && column == length + TRAIL) || (abort_frame && column >= length)) begin
+            if (!abort_frame)
+              repeat (fv_hold)
+                @(posedge pix_in_clk);
             #(input_delay);
             pix_in_fv = 1'b0;
             pix_in_lv = 1'b0;
@@ -538,6 +577,8 @@ module flambeau_tb;
             #(input_delay);
             if (y == lines - 1 && column == length && !abort_frame)
               start_curve_timing(d);
+            if (y == last_row && column == length && !abort_frame && d[219])
+              start_end_timing(y);
             if (column < length) begin
               value = sample(d[55:48], d[63:56], column, y, width, height);
               pix_in_lv = 1'b1;
@@ -568,6 +609,15 @@ module flambeau_tb;
           report;
         end
         curve_timing = 1'b0;
+        if (d[219] && !end_seen) begin
+          $sformat(message, "frame %0d: frame_end did not reach irq in its blanking", frame_index);
+          report;
+        end else if (d[219] && end_irq_edge - end_row_edge > period + width + END_CLOCKS) begin
+          $sformat(message, "frame %0d: frame_end reached irq %0d pixel clocks after its last line started, expected at most %0d",
+                   frame_index, end_irq_edge - end_row_edge, period + width + END_CLOCKS);
+          report;
+        end
+        end_timing = 1'b0;
         if (d[95] && d[96] && !frame_done[frame_index]) begin
           $sformat(message, "output of frame %0d is incomplete (%0d rows, %0d pixels of the last row)", frame_index, out_row, out_column);
           report;

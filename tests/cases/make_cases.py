@@ -373,7 +373,7 @@ class Case:
 
     def frame(self, scene, seed, period, lines=None, anomaly=None, accepted=True, checked=True,
               blank_lines=None, pixel_period=None, first=False, event=None, ring=None, window=False,
-              timed=False, grid_timed=False, lead=LEAD, follow=None):
+              timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None):
         m = self.model
         enabled_before = m.irq_pending & m.irq_mask
         if ring is not None:
@@ -484,6 +484,9 @@ class Case:
                     # irq must rise at the swap in the next frame and at nothing else
                     assert grid_build and enabled_before == 0 and m.irq_mask == 1 << fm.IRQ_GRID_SWAP
                     assert m.irq_pending & m.irq_mask == 0
+                if end_timed:
+                    # irq must rise at this frame's end and at nothing else
+                    assert enabled_before == 0 and m.irq_mask == 1 << fm.IRQ_FRAME_END
                 if driven > 1:
                     self.measured_period = period
             if anomaly is not None or driven > height:
@@ -508,7 +511,7 @@ class Case:
         last_length = width
         if anomaly and anomaly[0] == driven - 1:
             last_length = anomaly[1]
-        blank = (1 + blank_lines) * period - (last_length + TRAIL) - LEAD
+        blank = (1 + blank_lines) * period - (last_length + TRAIL + fv_hold) - LEAD
 
         check, level = self.irq_expectation() if accepted and not cut else (0, 0)
         descriptor = width
@@ -541,6 +544,8 @@ class Case:
         descriptor |= latency_period << 168
         descriptor |= output_rows << 179
         descriptor |= (0 if lead == LEAD else lead) << 192
+        descriptor |= fv_hold << 203
+        descriptor |= (1 if end_timed else 0) << 219
         descriptor |= (1 if follow is not None else 0) << 220
         self.frames.append(descriptor)
 
@@ -552,7 +557,7 @@ class Case:
             self.estimate_ns += 60000
         else:
             self.step(STEP_FRAME, 1 if first else 0)
-        self.estimate_ns += (lead + driven * period + blank) * self.pixel_period
+        self.estimate_ns += (lead + driven * period + fv_hold + blank) * self.pixel_period
         if first:
             self.estimate_ns += 12000
 
@@ -990,6 +995,30 @@ def blanking():
         case.frame(0, seed, 1650, blank_lines=2, grid_timed=True)
         case.frame(0, seed + 3, 1650, lines=2, checked=False, blank_lines=40)
     case.figures(FIGURE_GRID)
+
+    # The frame ends at its padding line while fv stays high. The next frame
+    # starts at the legal minimum of ten blanking lines, when the builds would
+    # still run had they waited for fv to fall 8.2 lines after the last line.
+    case.reset()
+    ending = config(128, 32, irq_mask=0x01)
+    case.ring(ending, first=True)
+    case.frame(0, 7, 1650, blank_lines=10, end_timed=True, first=True)
+    case.ring(dict(ending, irq_clear=0x01))
+    case.frame(0, 8, 1650, blank_lines=10, fv_hold=round(8.2 * 1650), end_timed=True)
+    case.frame(0, 9, 1650, blank_lines=10)
+    case.ring(ending)
+    case.ring(ending)
+
+    # Lines that start before the late fv fall are dropped, and the frame builds
+    case.reset()
+    short_lines = config(64, 32, irq_mask=0x01)
+    case.ring(short_lines, first=True)
+    case.frame(3, 10, 200, fv_hold=1000, end_timed=True, first=True)
+    case.ring(dict(short_lines, irq_clear=0x01))
+    case.frame(3, 11, 200, lines=34, fv_hold=1000, end_timed=True)
+    case.frame(3, 12, 200)
+    case.ring(dict(short_lines, irq_clear=0))
+    case.ring(dict(short_lines, irq_clear=0))
     return case
 
 
