@@ -317,6 +317,7 @@ module flambeau_tb;
   // OUTPUT MONITOR STATE
   reg out_open = 1'b0;
   reg skip_until_idle = 1'b0;
+  reg out_draining = 1'b0;
   reg fv_last = 1'b0;
   reg lv_last = 1'b0;
   integer out_frame = 0;
@@ -635,6 +636,7 @@ module flambeau_tb;
       if (current_frame >= 0)
         frame_cut[current_frame] = 1'b1;
       out_open = 1'b0;
+      out_draining = 1'b0;
       skip_until_idle = 1'b1;
     end
   endtask
@@ -682,6 +684,10 @@ module flambeau_tb;
       end else if (skip_until_idle) begin
         if (!fv && !lv)
           skip_until_idle = 1'b0;
+      end else if (out_draining && !(fv && lv)) begin
+        out_draining = 1'b0;
+        out_open = 1'b0;
+        skip_until_idle = fv || lv;
       end else begin
         if (!lv && data != 12'd0) begin
           $sformat(message, "pix_out_data is %h while pix_out_lv is low", data);
@@ -804,6 +810,19 @@ module flambeau_tb;
     end
   endtask
 
+  // The output line in progress at a core soft reset ends within 3 pixel
+  // clocks, and the pixels that it still sends are checked like any other
+  task core_reset_in_line;
+    begin
+      curve_timing = 1'b0;
+      if (frame_started)
+        abort_frame = 1'b1;
+      if (current_frame >= 0)
+        frame_cut[current_frame] = 1'b1;
+      out_draining = 1'b1;
+    end
+  endtask
+
   task reset_pulse;
     input real length;
     begin
@@ -862,7 +881,9 @@ module flambeau_tb;
     begin
       now = $realtime;
       load_toggle = ~load_toggle;
-      if ((word[462] && !soft_bits[0]) || (word[463] && !soft_bits[1]))
+      if (word[463] && !soft_bits[1] && !word[462] && out_open && pix_out_lv === 1'b1)
+        core_reset_in_line;
+      else if ((word[462] && !soft_bits[0]) || (word[463] && !soft_bits[1]))
         reset_event;
       if (!word[462] && soft_bits[0])
         pix_ready_time = now + ring_period;
