@@ -289,7 +289,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -883,7 +1048,15 @@
+@@ -895,7 +1060,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

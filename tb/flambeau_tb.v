@@ -12,7 +12,7 @@ module flambeau_tb;
   localparam MAX_STEPS = 512;
   localparam MAX_FRAMES = 64;
   localparam MAX_RINGS = 64;
-  localparam MAX_PIXELS = 524288;
+  localparam MAX_PIXELS = 262144;
   localparam MAX_ROWS = 1024;
 
   // STEPS WRITTEN BY make_cases.py

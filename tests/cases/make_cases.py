@@ -842,6 +842,18 @@ def cut():
     case.frame(0, 6, 144, lines=1)
     case.frame(0, 7, 2047, lines=3)
     case.frame(0, 8, 144)
+
+    # fv falls 1,000 pixel clocks after the last line. The frame ends at its
+    # padding line, and lines that start before the fv fall are dropped.
+    case.reset()
+    late_fall = config(64, 32, irq_mask=0x01)
+    case.ring(late_fall, first=True)
+    case.frame(3, 10, 200, fv_hold=1000, end_timed=True, first=True)
+    case.ring(dict(late_fall, irq_clear=0x01))
+    case.frame(3, 11, 200, lines=34, fv_hold=1000, end_timed=True)
+    case.frame(3, 12, 200)
+    case.ring(dict(late_fall, irq_clear=0))
+    case.ring(dict(late_fall, irq_clear=0))
     return case
 
 
@@ -1000,7 +1012,7 @@ def blanking():
     # starts at the legal minimum of ten blanking lines, when the builds would
     # still run had they waited for fv to fall 8.2 lines after the last line.
     case.reset()
-    ending = config(128, 32, irq_mask=0x01)
+    ending = config(64, 32, irq_mask=0x01)
     case.ring(ending, first=True)
     case.frame(0, 7, 1650, blank_lines=10, end_timed=True, first=True)
     case.ring(dict(ending, irq_clear=0x01))
@@ -1008,17 +1020,6 @@ def blanking():
     case.frame(0, 9, 1650, blank_lines=10)
     case.ring(ending)
     case.ring(ending)
-
-    # Lines that start before the late fv fall are dropped, and the frame builds
-    case.reset()
-    short_lines = config(64, 32, irq_mask=0x01)
-    case.ring(short_lines, first=True)
-    case.frame(3, 10, 200, fv_hold=1000, end_timed=True, first=True)
-    case.ring(dict(short_lines, irq_clear=0x01))
-    case.frame(3, 11, 200, lines=34, fv_hold=1000, end_timed=True)
-    case.frame(3, 12, 200)
-    case.ring(dict(short_lines, irq_clear=0))
-    case.ring(dict(short_lines, irq_clear=0))
     return case
 
 
