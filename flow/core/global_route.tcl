@@ -16,7 +16,20 @@ pin_access
 global_route -congestion_report_file $::env(CORE_BUILD_DIR)/5_1_congestion.rpt -verbose
 
 # ANTENNAS
+# Diodes may go on nets inside the delay lines. Their fixed flag keeps the
+# resizer off them below, so it is lifted for the antenna repair alone.
+set fixed_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isDoNotTouch] } {
+    lappend fixed_nets $net
+    $net setDoNotTouch 0
+  }
+}
 repair_antennas -iterations 5 -ratio_margin 20
+foreach net $fixed_nets {
+  $net setDoNotTouch 1
+}
+puts "Antenna repair: [llength $fixed_nets] fixed nets open to diodes"
 check_placement
 
 # TIMING AFTER GLOBAL ROUTE
