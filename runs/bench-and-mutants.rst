@@ -63,3 +63,36 @@ No test at the pins can catch them in functional mode, so no bench run was added
      - 14
 
 Not run: gate-level simulation of the synthesized or final netlist.
+
+Survivor 102
+------------
+
+A later draw of control mutants left one alive::
+
+    note: survivor 102 (control): rtl/frame_control.v:482: u_frame_control.take stuck at 1 as the condition of 'end else if (take) begin', in the logic of u_frame_control.pending_noise_table
+
+With the mutant the pending noise table copies the holding register in every core clock. The holding register leads the pending copy only by the request synchronizer, two to three core clocks after a load, so the mutant shows only where the core sends a copy inside that gap. That happens when a load lands just before the drain after a frame sends the copy of a load that waited for that frame. The next frame must then start while that copy crosses to the pixel domain, or the held load's own copy follows before the frame and hides it. No run placed a load there.
+
+The ring case now has a frame with three loads. The lead load lands 250 pixel clocks after the fv rise and the follow load in mid-frame, so the follow load's copy waits behind the lead load's until the frame has drained. The third load is shifted in during the frame and held with ring_clk stopped. It lands 2.25 core clocks ahead of the drain's copy, which the core sends 97 core clocks after frame_end reaches irq, and the next fv rises 3 pixel clocks after the copy. The specification lets that frame run on the follow load or on the held one, with every field of one handshake, and the bench accepts either. With the mutant the frame gets the follow load's fields and the held load's noise table::
+
+    ERROR at 12207818.424 ns, step 64: frame 32 matches neither the configuration before its load (417 pixels differ) nor after it (137)
+
+The unmodified RTL runs that frame on the follow load, and the run prints ``NOTE 1 frames ran on the configuration from before a held load``. On a scratch copy of the bench the mutant failed for held loads 1.25 to 3 core clocks ahead of the copy and for fv rises 2 to 5 pixel clocks after it, and passed outside that window. The check loses its power if the drain length or the copy's path to the pixel domain changes, while the run still passes, so the note should be read after such a change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught before
+     - Caught after
+     - Bar
+   * - all modules
+     - 27 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 19 of 20
+     - 20 of 20
+     - 14
+
+Not run: gate-level simulation. A delay from the core clock to the irq pin moves the held load later against the copy, and the load has 1.25 core clocks of margin for it.

@@ -5,6 +5,8 @@ module flambeau_tb;
   // LIMITS AND TIMING
   localparam K = 36;
   localparam END_CLOCKS = 16; // padding line end to frame_end on irq
+  localparam COPY_CLOCKS = 97; // frame_end on irq to the copy of a waiting load
+  localparam COPY_FV = 3; // pixel clocks from that copy to the next fv rise
   localparam FV_LEAD = 33; // fv rises when capture has registered row 1
   localparam LEAD = 8;
   localparam TRAIL = 4;
@@ -336,6 +338,8 @@ module flambeau_tb;
   integer out_misses_before = 0;
   integer out_misses_after = 0;
   integer frames_before_take = 0;
+  reg out_held = 1'b0;
+  integer frames_before_held = 0;
   integer latency;
   integer latency_min = 0;
   integer latency_max = 0;
@@ -519,6 +523,10 @@ module flambeau_tb;
 
       // Frame start
       if (planned_start_edge > 0) begin
+        if (pix_edge >= planned_start_edge) begin
+          $sformat(message, "frame %0d was to start at pixel clock %0d, now %0d", frame_index, planned_start_edge, pix_edge);
+          report;
+        end
         while (pix_edge < planned_start_edge)
           @(posedge pix_in_clk);
         planned_start_edge = 0;
@@ -619,8 +627,13 @@ module flambeau_tb;
           report;
         end
         end_timing = 1'b0;
-        if (d[95] && d[96] && !frame_done[frame_index]) begin
+        // The next frame starts at a held load, ahead of this frame's last output line
+        if (d[95] && d[96] && !frame_done[frame_index] && !d[221]) begin
           $sformat(message, "output of frame %0d is incomplete (%0d rows, %0d pixels of the last row)", frame_index, out_row, out_column);
+          report;
+        end
+        if (d[222] && !frame_done[frame_index - 1]) begin
+          $sformat(message, "output of frame %0d did not end before frame %0d did", frame_index - 1, frame_index);
           report;
         end
       end
@@ -658,9 +671,11 @@ module flambeau_tb;
       // after it. irq low therefore means that the frame started before the
       // handshake landed and must use the configuration from before the load.
       // irq high leaves either configuration, kept second in the case data.
-      out_either = d[123] && irq !== 1'b0;
+      // A frame that starts as a held load lands may also take either.
+      out_either = (d[123] && irq !== 1'b0) || d[222];
       if (d[123] && !out_either)
         frames_before_take = frames_before_take + 1;
+      out_held = d[222];
       out_misses_before = 0;
       out_misses_after = 0;
       out_row = 0;
@@ -783,6 +798,8 @@ module flambeau_tb;
                        out_frame, out_misses_before, out_misses_after);
               report;
             end
+            if (out_held && out_misses_before == 0)
+              frames_before_held = frames_before_held + 1;
             frame_done[out_frame] = 1'b1;
             out_open = 1'b0;
           end
@@ -932,6 +949,8 @@ module flambeau_tb;
       end
 
       // Load, and a second load inside the handshake
+      if (control[5])
+        hold_load;
       #(ring_delay);
       ring_in = 1'b0;
       ring_load = 1'b1;
@@ -992,6 +1011,27 @@ module flambeau_tb;
     end
   endtask
 
+  // A held load waits with its word shifted in and ring_clk stopped. It lands
+  // 2.25 core clocks before the drain that follows frame_end sends the copy of
+  // the load ahead of it, so its own handshake lands just after that copy, and
+  // the quarter clock keeps its edge off the core clock's. The next frame's fv
+  // rises while the copy crosses to the pixel domain.
+  task hold_load;
+    real copy_time;
+    begin
+      ring_running = 1'b0;
+      wait (ring_idle);
+      if (irq !== 1'b0) begin
+        $sformat(message, "ring access %0d: irq is %b before the frame end that its load waits for", ring_index, irq);
+        report;
+      end
+      @(posedge irq);
+      copy_time = $realtime + COPY_CLOCKS * core_period;
+      ring_align(copy_time - 2.25 * core_period);
+      planned_start_edge = pix_edge + $rtoi((copy_time - pix_edge_time) / pix_period) + COPY_FV;
+    end
+  endtask
+
   always begin : ring_worker
     wait (ring_request);
     ring_access(ring_request_first);
@@ -1041,6 +1081,8 @@ module flambeau_tb;
             ring_align(target_time - 521.0 * ring_period);
             ring_access(1'b0);
             if (d[220])
+              ring_access(1'b0);
+            if (d[221])
               ring_access(1'b0);
           end
         join
@@ -1182,6 +1224,8 @@ module flambeau_tb;
                test_name, frames_sent, pixels_checked, ring_index, errors);
       if (frames_before_take != 0)
         $display("NOTE %0d frames started before the handshake of their load landed", frames_before_take);
+      if (frames_before_held != 0)
+        $display("NOTE %0d frames ran on the configuration from before a held load", frames_before_held);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin

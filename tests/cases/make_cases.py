@@ -203,6 +203,18 @@ def check_fields_show(model, rows, fields):
     assert mixed.run_frame(*rows, lines=lines) != expected
 
 
+def check_one_load(model, rows, fields):
+    """A frame on the pending fields with the noise table of a later load matches neither load."""
+    lines = len(rows[0])
+    pending = copy.deepcopy(model).run_frame(*rows, lines=lines)
+    later = copy.deepcopy(model)
+    later.pending = dict(fields)
+    mixed = copy.deepcopy(model)
+    mixed.pending = dict(model.pending, noise_table=fields["noise_table"])
+    output = mixed.run_frame(*rows, lines=lines)
+    assert output != pending and output != later.run_frame(*rows, lines=lines)
+
+
 def noise_table(entries):
     return fm.pack_noise_table(entries)
 
@@ -221,6 +233,7 @@ class Case:
         self.pixel_period = PIX_PERIOD_NS
         self.reset_ring()
         self.deferred = None
+        self.held = False
         if junk_ns:
             self.step(STEP_JUNK, junk_ns)
             self.estimate_ns += junk_ns
@@ -270,7 +283,7 @@ class Case:
             return 0, 0
         return 1, 1 if self.model.irq_pending & mask else 0
 
-    def add_ring(self, fields, overrun=False, handshake=True, passthrough=False, readback=True):
+    def add_ring(self, fields, overrun=False, handshake=True, passthrough=False, readback=True, held=False):
         word = fm.ring_word(fields)
         expect, mask = self.capture()
         self.holding = word
@@ -283,7 +296,7 @@ class Case:
         if not readback:
             mask = 0
         check, level = self.irq_expectation() if handshake else (0, 0)
-        control = check | (level << 1) | (passthrough << 2) | (overrun << 3) | (readback << 4)
+        control = check | (level << 1) | (passthrough << 2) | (overrun << 3) | (readback << 4) | (held << 5)
         self.rings.append((word, expect & mask, mask, control))
         self.estimate_ns += (1060 + (520 if passthrough else 0)) * RING_PERIOD_NS
         return fields
@@ -373,11 +386,14 @@ class Case:
 
     def frame(self, scene, seed, period, lines=None, anomaly=None, accepted=True, checked=True,
               blank_lines=None, pixel_period=None, first=False, event=None, ring=None, window=False,
-              timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None):
+              timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None, closing=None):
         m = self.model
         enabled_before = m.irq_pending & m.irq_mask
+        # The lead and follow accesses of a frame with a held load have no
+        # readback, so that the held word is shifted in before the frame ends
+        readback = closing is None
         if ring is not None:
-            self.add_ring(ring, handshake=False)
+            self.add_ring(ring, handshake=False, readback=readback)
             self.deferred = ring
         fields = m.pending
         width = fields["width"]
@@ -393,11 +409,16 @@ class Case:
 
         start = len(self.pixels)
         output_rows = 0
+        either = self.held
+        self.held = closing is not None
+        assert not either or (self.deferred is not None and ring is None and event is None and accepted)
         at_start = event is not None and event[0] == "take"
         landing = event is not None and event[0] in ("early", "late")
         cut = event is not None and not at_start and not landing
         late = None
         assert follow is None or (landing and event[0] == "early")
+        # A frame with a held load is cut short, so that only a histogram clear follows it
+        assert closing is None or (follow is not None and lines is not None and lines < height)
         latency_period = period if driven > 1 else self.measured_period
         grid_build = False
         curve_build = False
@@ -436,7 +457,7 @@ class Case:
                         if follow is not None:
                             # The next access lands in mid-frame and reads the frame's offsets
                             assert follow["irq_clear"] == 0
-                            self.add_ring(follow, handshake=False)
+                            self.add_ring(follow, handshake=False, readback=readback)
                             mid_irq = m.irq_pending | ((1 << fm.IRQ_GRID_SWAP) if m.swap_pending else 0)
                             m.program(follow)
                             self.snapshot_irq = mid_irq
@@ -459,6 +480,8 @@ class Case:
                     mid_irq = m.irq_pending | ((1 << fm.IRQ_GRID_SWAP) if m.swap_pending else 0)
                     m.program(deferred)
                     programmed = m.pending
+                    if either:
+                        loaded = copy.deepcopy(m)
                     m.pending = pending
                     mid_offsets = pending["black_level_offset"]
                     self.snapshot_irq = mid_irq
@@ -498,11 +521,22 @@ class Case:
             if late is not None:
                 # Handshake inside the builds that follow the frame
                 self.handshake(late, racing=(1 << fm.IRQ_CURVES_DONE) if curve_build else 0)
+            if either:
+                # The frame starts as the held load lands, so it may take that load
+                assert anomaly is None and driven < height
+                alternative = loaded.run_frame(large, small, lines=driven)
+                assert (m.grids, m.curves, m.histogram, m.irq_pending) == (
+                    loaded.grids, loaded.curves, loaded.histogram, loaded.irq_pending)
+                assert output != alternative
             for row in output:
                 self.pixels.extend(row)
-            if at_start:
+            if at_start or either:
                 for row in alternative:
                     self.pixels.extend(row)
+            if closing is not None:
+                # Shifted in during the frame and held until its frame end
+                self.add_ring(closing, handshake=False, readback=False, held=True)
+                self.deferred = closing
 
         clocks = GRID_BUILD_CLOCKS if grid_build else (CURVE_BUILD_CLOCKS if curve_build else CLEAR_CLOCKS)
         build = clocks * CORE_PERIOD_NS / self.pixel_period
@@ -513,7 +547,7 @@ class Case:
             last_length = anomaly[1]
         blank = (1 + blank_lines) * period - (last_length + TRAIL + fv_hold) - LEAD
 
-        check, level = self.irq_expectation() if accepted and not cut else (0, 0)
+        check, level = self.irq_expectation() if accepted and not cut and closing is None else (0, 0)
         descriptor = width
         descriptor |= height << 11
         descriptor |= period << 21
@@ -547,6 +581,8 @@ class Case:
         descriptor |= fv_hold << 203
         descriptor |= (1 if end_timed else 0) << 219
         descriptor |= (1 if follow is not None else 0) << 220
+        descriptor |= (1 if closing is not None else 0) << 221
+        descriptor |= (1 if either else 0) << 222
         self.frames.append(descriptor)
 
         if event is not None:
@@ -754,6 +790,21 @@ def ring():
         check_fields_show(case.model, case.rows(3, 41 + index, 64, 32, 8, None), moved)
         case.frame(3, 41 + index, 1000, lines=8, lead=600, event=("early", 0, 602, offset), ring=moved, follow=steady)
     case.ring(steady)
+
+    # A load held for the frame end lands just after the drain sends the copy
+    # of the follow load, which waited for the frame behind the lead load's
+    # copy. The next fv rises while that copy crosses, so the next frame runs
+    # on the follow load or on the held one, with every field of that load.
+    # The next frame's first line waits for the histogram clear.
+    leading = dict(steady, noise_table=tables[1], irq_mask=0x01, irq_clear=0xFF)
+    following = dict(leading, irq_clear=0)
+    held = dict(following, noise_table=noise_table([(k * 41 + 7) % 300 for k in range(32)]), l_sat=3000)
+    case.frame(3, 50, 1000, lines=8, lead=600, blank_lines=0, event=("early", 0, 250, 0), ring=leading,
+               follow=following, closing=held)
+    check_one_load(case.model, case.rows(3, 51, 64, 32, 8, None), held)
+    case.frame(3, 51, 1000, lines=8, lead=1000)
+    case.frame(3, 52, 1000, lines=8)
+    case.ring(held)
     return case
 
 
