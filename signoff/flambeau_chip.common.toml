@@ -139,6 +139,11 @@ modes = ["shift", "capture"]
 input_ns = [1.0, 10.0]
 output_ns = [0.0, 10.0]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_ns = [1.0, 10.0]
+
 # DECKS
 # The kit's extra rules are left out, as a release of over 10,000 cells leaves
 # them out, and they take most of an hour here.

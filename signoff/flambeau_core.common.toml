@@ -132,6 +132,11 @@ modes = ["shift", "capture"]
 input_ns = [0.76, 11.26]
 output_ns = [1.47, 14.90]
 
+[[timing.port]]
+name = "scan_en"
+modes = ["shift", "capture"]
+input_ns = [0.76, 11.26]
+
 # POWER
 # Judged over the workload's active lines, which the bench prints, so that
 # vertical blanking does not dilute the SRAM and pixel-path activity.
