@@ -66,9 +66,9 @@ reason = "asynchronous assertion and synchronous release in each domain's reset 
 
 [[crossing]]
 scheme = "other"
-modes = ["capture"]
+modes = ["shift", "capture"]
 from = ["rst_n"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds rst_n high through every capture"
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds rst_n high through every shift and capture; scan_en is not held in either test mode, so the functional paths from rst_n are live in shift as in capture"
 
 [[crossing]]
 scheme = "qualified"
