@@ -206,5 +206,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (all four levels), extra rules 0 in the partition; strict antenna deck 0 on both chips
      - 41,226 (frozen), 41,447 (ECO)
      - clock-tree-twins.rst
+   * - one configuration a frame (repaired RTL, scan_en timed)
+     - 203bca0
+     - both partitions and both chips to GDS; ``signoff run --record``: partition FAIL on the crossings listing only (passes alone after the listing), chip FAIL on levels only, ECO partition PASS, ECO chip stopped in DRC without a verdict; flat timing misses func slow setup by 0.015 ns at a pixel input
+     - +0.593 (partition), +0.462 (chip, pixel input), -0.015 (flat)
+     - 0.00 (sign-off), -0.015 (flat)
+     - +0.060 (fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (all four levels)
+     - 43,059 (frozen), 43,236 (ECO)
+     - one-configuration.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.
