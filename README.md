@@ -53,7 +53,7 @@ Every figure comes from the record build of the repaired design at commit `203bc
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`) and the integration notes (`doc/integration.rst`). The interface states the outcome wherever requests meet, including the frame's configuration at its fv rise, the end of a frame with fv held high, where pix_in_clk may stop, the shortest legal vertical blanking and the defaults of a build.
 - The five faults F1 to F5 found at the pins: one configuration a frame, FIFO storage without reset, the end-of-frame word after the padding line, a default build that holds its default, and scan_en timed in shift and capture with three fixed delay cells at its port. Each has a bench test that fails on the old RTL, and the review of the repair (FR-1 to FR-4) was acted on.
-- Bit-exact reference model and the chip-level testbench, 12 runs at RTL and in gate simulation at all four levels of the record build. Mutants 27 of 30 and 20 of 20 in control logic; the three survivors are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
+- Bit-exact reference model and the chip-level testbench, 12 runs at RTL and in gate simulation at the frozen partition, the frozen chip and the ECO partition of the record build (the ECO chip's run was stopped before its gate simulation ended). Mutants 27 of 30 and 20 of 20 in control logic; the three survivors are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
 - The partition flow from synthesis through scan stitching, clock trees of our own with the SRAM clock lead, hold repair, routing, repair and drive rounds on the routed wires, antennas, fill, GDS and the hand-off views; the chip flow from the pad ring to GDS with seal ring and fill; and the black-level ECO as patches in `eco/` with `make eco`.
 - `make signoff` rebuilds all four levels from a clean clone, runs `signoff run` on each and the own scripts on both revisions, and gathers the hand-off folder with `make handoff`.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and SRAM clock lead, the pad list check, flat timing, the strict antenna deck, the build times in blanking, the ECO chip against the frozen chip, and the floorplan, scan and scan enable delay check in CI.
