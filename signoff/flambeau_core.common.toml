@@ -102,7 +102,7 @@ load_ff = 150
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
-input_ns = [0.76, 4.86]
+input_ns = [0.76, 5.28]
 both_edges = true
 
 [[timing.port]]

@@ -57,9 +57,12 @@ set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
 # give exactly these checks. The delays count from the edge at the pix_in_clk pin, so
 # the partition's clock insertion delay stays in the path as it does at the chip. They
 # differ by edge because the input pads fall up to 1 ns later than they rise.
-set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -max 4.86 $pixel_inputs
+# The maxima take the longest pad route of the chip, 1.8 mm from the south-west pad
+# to the north channel, and add back the delay of this file's own model of the clock
+# pad on the capturing edge, so that flat timing of the chip cannot read them late.
+set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -max 5.28 $pixel_inputs
 set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -min 0.76 $pixel_inputs
-set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -max 5.76 $pixel_inputs
+set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -max 6.41 $pixel_inputs
 set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -min -0.26 $pixel_inputs
 
 # PIXEL OUTPUT
