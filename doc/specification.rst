@@ -761,14 +761,14 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 1.0
      - 4.5
      - 0.76
-     - 4.86
+     - 5.28
    * - pix_in_data, pix_in_fv, pix_in_lv
      - func
      - pix_in_clk falling
      - 1.0
      - 4.5
      - -0.26
-     - 5.76
+     - 6.41
    * - pix_out_data, pix_out_fv, pix_out_lv
      - func
      - pix_out_clk rising
@@ -812,9 +812,59 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 1.47
      - 14.90
 
+The pixel input pads span the whole west edge, while the partition's pixel pins sit in the north channel, so their routes run from 0.1 mm to 1.8 mm (pix_in_data[2], from the south end of the edge). That is three times the allowance above, and flat timing of the chip read a pixel input 0.61 ns later than the partition's own timing did. The maxima of the pixel input budgets are therefore taken from the routes as built, in the record build of commit 203bca0.
+
+* The board's 1.0 ns edge, which the standard cells measure from 20 to 80%, is 1.33 ns in the pad library's 10 to 90% terms.
+* The longest route loads its pad with 0.29 pF (effective) and adds 0.26 ns of wire delay at slow and 0.19 ns at fast.
+* pix_in_clk has a route of its own, 0.8 mm long.
+* The partition's constraints drive pix_in_clk through a sg13g2_buf_2, which already moves the capturing edge by its own delay. That delay (``m``) is added back.
+
+The maximum is ``chip max + late d + w - early c + m`` of the capturing edge, with ``d`` and ``w`` on the longest route and ``c`` on the clock's own route.
+
+.. list-table:: Pixel input maxima from the routes as built, in ns
+   :header-rows: 1
+
+   * - Launching edge
+     - Corner
+     - Late d
+     - w
+     - Early c
+     - m
+     - Maximum
+   * - rising
+     - slow
+     - 1.619
+     - 0.259
+     - 1.428
+     - 0.328
+     - 5.278
+   * - rising
+     - fast
+     - 1.042
+     - 0.193
+     - 0.939
+     - 0.117
+     - 4.913
+   * - falling
+     - slow
+     - 1.619
+     - 0.259
+     - 0.351
+     - 0.376
+     - 6.403
+   * - falling
+     - fast
+     - 1.042
+     - 0.193
+     - 0.097
+     - 0.134
+     - 5.772
+
+The minima stay at 0.76 and -0.26 ns. The same figures (the early data pad on the shortest route, the late clock pad with its 0.11 ns of wire, and ``m`` added back) give 1.05 and -0.20 ns at slow, so the kept values are the more cautious ones. The other ports keep the 600 um allowance. Their routes as built are timed in the flat timing of the chip, which in that build missed at one pixel input only.
+
 Input budgets are input delays and output budgets are output delays. A negative input minimum means that data may change before the edge reaches the partition pin. A positive output minimum means that the pads alone hold the data long enough.
 
-Inside the partition this leaves the large sample 4.98 ns, from 4.86 ns after the rising edge to 0.26 ns before the falling edge, and the small sample 5.10 ns. The pixel outputs must change between 2.31 and 11.08 ns after pix_out_clk at the partition pin, against 1.55 and 11.60 ns at the chip's pins.
+Inside the partition this leaves the large sample 4.56 ns, from 5.28 ns after the rising edge to 0.26 ns before the falling edge, and the small sample 4.45 ns. The pixel outputs must change between 2.31 and 11.08 ns after pix_out_clk at the partition pin, against 1.55 and 11.60 ns at the chip's pins.
 
 The asynchronous ports are bounded by set_max_delay. Inside the partition, rst_n and the paths to irq and status take at most one core clock period, 9.434 ns. At the chip the bound adds the pad and the wire allowance, 10.81 ns for rst_n and 14.08 ns for irq and status.
 
