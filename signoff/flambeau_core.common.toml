@@ -113,13 +113,13 @@ output_ns = [-2.26, 8.52]
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [-0.24, 46.26]
+input_ns = [-0.24, 46.44]
 output_ns = [1.47, 44.90]
 
 [[timing.port]]
 name = "pix_in_*"
 modes = ["shift", "capture"]
-input_ns = [0.76, 11.26]
+input_ns = [0.76, 12.0]
 
 [[timing.port]]
 name = "pix_out_*"
@@ -129,13 +129,13 @@ output_ns = [1.43, 14.73]
 [[timing.port]]
 name = "ring_*"
 modes = ["shift", "capture"]
-input_ns = [0.76, 11.26]
+input_ns = [0.76, 11.44]
 output_ns = [1.47, 14.90]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift", "capture"]
-input_ns = [0.76, 11.26]
+input_ns = [0.76, 11.44]
 
 # POWER
 # Judged over the workload's active lines, which the bench prints, so that

@@ -40,15 +40,31 @@ set_max_transition 1.0 [current_design]
 # pad's input pin and up to 600 um of route, and the shortest route sets the hold case.
 # The partition's timing views are written without it, because the view would
 # count the driving cell into every arc and the chip adds its own pads.
+set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
+set pixel_input_names {}
+foreach port $pixel_inputs {
+  lappend pixel_input_names [get_full_name $port]
+}
+set other_inputs {}
+foreach port [all_inputs] {
+  if { [get_full_name $port] ni $pixel_input_names } {
+    lappend other_inputs $port
+  }
+}
 if { ![info exists ::timing_view] } {
-  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $other_inputs
 }
 set_load -max 0.15 [all_outputs]
 set_load -min 0.03 [all_outputs]
 
-# PIXEL INPUT
+# The pixel input pads drive up to 1.8 mm of route and reach the partition with
+# edges of up to 0.9 ns at slow, which slow its first cells. Their delay stays in
+# the pads' budgets below, so the ports get the edge alone, and the shortest
+# route's fast edge for hold.
+set_input_transition -max 0.9 $pixel_inputs
+set_input_transition -min 0.05 $pixel_inputs
 
-set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
+# PIXEL INPUT
 
 # The large sample follows the rising edge and is captured on the falling edge, the
 # small sample follows the falling edge and is captured on the next rising edge. Each
@@ -63,7 +79,7 @@ set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
 set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -max 5.28 $pixel_inputs
 set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -min 0.76 $pixel_inputs
 set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -max 6.41 $pixel_inputs
-set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -min -0.26 $pixel_inputs
+set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -min -0.45 $pixel_inputs
 
 # PIXEL OUTPUT
 
@@ -75,7 +91,7 @@ set_output_delay -clock clk_pix_out -min -2.26 $pixel_outputs
 # RING
 
 # Counted from the edge at the ring_clk pin
-set_input_delay -clock clk_ring -reference_pin [get_ports ring_clk] -max 46.26 [get_ports {ring_in ring_load}]
+set_input_delay -clock clk_ring -reference_pin [get_ports ring_clk] -max 46.44 [get_ports {ring_in ring_load}]
 set_input_delay -clock clk_ring -reference_pin [get_ports ring_clk] -min -0.24 [get_ports {ring_in ring_load}]
 
 set_output_delay -clock clk_ring -reference_pin [get_ports ring_clk] -max 44.90 [get_ports ring_out]
