@@ -685,7 +685,8 @@ Every synchronous port of flambeau_core has its clock beside it. The clock enter
 A partition budget is the chip budget with both pads and the route between pad and partition pin added in.
 
 * Inputs use sg13g2_IOPadIn. The pixel outputs and pix_out_clk use sg13g2_IOPadOut30mA, and ring_out, irq and status use sg13g2_IOPadOut16mA.
-* Pad delays come from the kit's IO Liberty at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners.
+* Pad delays come from the kit's IO Liberty at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners, by linear interpolation in its tables.
+* The board's 1.0 ns edge is measured from 20 to 80%, as the standard cells measure slews. The pad library measures from 10 to 90%, so an input pad sees 1.33 ns.
 * An input pad drives 0.02 pF on the shortest route and 0.12 pF on the longest, 600 um of route and the partition's input. Early delays are taken on the shortest route and late delays on the longest.
 * The 5% OCV derate makes early delays 0.95 and late delays 1.05 of the Liberty values.
 * The longest route adds 0.1 ns of wire delay. It is added where it hurts and left out where it helps.
@@ -702,16 +703,16 @@ A partition budget is the chip budget with both pads and the route between pad a
      - Late fall
    * - sg13g2_IOPadIn
      - slow
-     - 0.121
-     - 1.015
-     - 0.256
-     - 1.273
+     - 0.119
+     - 1.182
+     - 0.254
+     - 1.458
    * - sg13g2_IOPadIn
      - fast
-     - 0.049
-     - 0.711
-     - 0.104
-     - 0.848
+     - 0.048
+     - 0.877
+     - 0.103
+     - 1.033
    * - sg13g2_IOPadOut30mA
      - slow
      - 3.954
@@ -767,7 +768,7 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - pix_in_clk falling
      - 1.0
      - 4.5
-     - -0.26
+     - -0.45
      - 6.41
    * - pix_out_data, pix_out_fv, pix_out_lv
      - func
@@ -782,7 +783,7 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 0.0
      - 45.0
      - -0.24
-     - 46.26
+     - 46.44
    * - ring_out
      - func
      - ring_clk rising
@@ -790,13 +791,20 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 40.0
      - 1.47
      - 44.90
-   * - pix_in_data, pix_in_fv, pix_in_lv, ring_in, ring_load, scan_en
+   * - pix_in_data, pix_in_fv, pix_in_lv
      - shift, capture
      - core_clk rising
      - 1.0
      - 10.0
      - 0.76
-     - 11.26
+     - 12.0
+   * - ring_in, ring_load, scan_en
+     - shift, capture
+     - core_clk rising
+     - 1.0
+     - 10.0
+     - 0.76
+     - 11.44
    * - pix_out_clk, pix_out_data, pix_out_fv, pix_out_lv
      - shift, capture
      - core_clk rising
@@ -804,6 +812,13 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 10.0
      - 1.43
      - 14.73
+   * - pix_out_clk, falling
+     - shift, capture
+     - core_clk rising
+     - 0.0
+     - 10.0
+     - 1.43
+     - 15.67
    * - ring_out
      - shift, capture
      - core_clk rising
@@ -812,10 +827,9 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 1.47
      - 14.90
 
-The pixel input pads span the whole west edge, while the partition's pixel pins sit in the north channel, so their routes run from 0.1 mm to 1.8 mm (pix_in_data[2], from the south end of the edge). That is three times the allowance above, and flat timing of the chip read a pixel input 0.61 ns later than the partition's own timing did. The maxima of the pixel input budgets are therefore taken from the routes as built, in the record build of commit 203bca0.
+The pixel input pads span the whole west edge, while the partition's pixel pins sit in the north channel, so their routes run from 0.1 mm to 1.8 mm (pix_in_data[0], from the south end of the edge). That is three times the allowance above, and flat timing of the chip read a pixel input 0.61 ns later than the partition's own timing did. The maxima of the pixel input budgets are therefore taken from the routes as built, in the record build of commit 203bca0.
 
-* The board's 1.0 ns edge, which the standard cells measure from 20 to 80%, is 1.33 ns in the pad library's 10 to 90% terms.
-* The longest route loads its pad with 0.29 pF (effective) and adds 0.26 ns of wire delay at slow and 0.19 ns at fast.
+* The worst of these routes loads its pad with 0.29 pF (effective) and adds 0.26 ns of wire delay at slow and 0.19 ns at fast.
 * pix_in_clk has a route of its own, 0.8 mm long.
 * The partition's constraints drive pix_in_clk through a sg13g2_buf_2, which already moves the capturing edge by its own delay. That delay (``m``) is added back.
 
@@ -860,15 +874,21 @@ The maximum is ``chip max + late d + w - early c + m`` of the capturing edge, wi
      - 0.134
      - 5.772
 
-The minima stay at 0.76 and -0.26 ns. The same figures (the early data pad on the shortest route, the late clock pad with its 0.11 ns of wire, and ``m`` added back) give 1.05 and -0.20 ns at slow, so the kept values are the more cautious ones. The other ports keep the 600 um allowance. Their routes as built are timed in the flat timing of the chip, which in that build missed at one pixel input only.
+The pixel inputs have no driving cell in the partition's constraints, since the budgets hold the pads' delay. They get the pads' edge instead, up to 0.9 ns at slow after the longest route, and 0.05 ns for hold. On the record build's layout a hold delay cell at pix_in_data[0] took 1.154 ns behind that edge in flat timing, against 0.846 ns behind the buf_2 model.
+
+The minima are checked against flat timing of the same layout, since the clock side adds terms that the formula leaves out. pix_in_clk's pad gives the pixel clock multiplexer a 0.88 ns edge, which slows it by 0.08 ns at slow, and the clock's route adds 0.18 ns. The falling launch's minimum of -0.45 ns is below the -0.40 ns that the partition needs there to read hold no better than flat timing at slow. The rising launch's minimum of 0.76 ns is cautious by 0.11 ns at slow and 0.15 ns at fast.
+
+In the test modes the pixel inputs take 12.0 ns, above the 11.93 ns at which the partition's setup at pix_in_data[0] matches flat timing on that layout. pix_out_clk is a copy of clk_test there, and it falls on the falling edge of core_clk, which the input pad delays 1.2 ns more than the rising one, so its falling edge has a budget of its own with the pad's late fall.
+
+The other ports keep the 600 um allowance. Their routes as built are timed in the flat timing of the chip, which in that build missed at one pixel input only.
 
 Input budgets are input delays and output budgets are output delays. A negative input minimum means that data may change before the edge reaches the partition pin. A positive output minimum means that the pads alone hold the data long enough.
 
-Inside the partition this leaves the large sample 4.56 ns, from 5.28 ns after the rising edge to 0.26 ns before the falling edge, and the small sample 4.45 ns. The pixel outputs must change between 2.31 and 11.08 ns after pix_out_clk at the partition pin, against 1.55 and 11.60 ns at the chip's pins.
+Inside the partition this leaves the large sample 4.37 ns, from 5.28 ns after the rising edge to 0.45 ns before the falling edge, and the small sample 4.45 ns. The pixel outputs must change between 2.31 and 11.08 ns after pix_out_clk at the partition pin, against 1.55 and 11.60 ns at the chip's pins.
 
-The asynchronous ports are bounded by set_max_delay. Inside the partition, rst_n and the paths to irq and status take at most one core clock period, 9.434 ns. At the chip the bound adds the pad and the wire allowance, 10.81 ns for rst_n and 14.08 ns for irq and status.
+The asynchronous ports are bounded by set_max_delay. Inside the partition, rst_n and the paths to irq and status take at most one core clock period, 9.434 ns. At the chip the bound adds the pad and the wire allowance, 10.81 ns for rst_n and 14.08 ns for irq and status. The rst_n bound was taken with the input pad at a 1.0 ns edge. At the pad library's 1.33 ns it would be 10.99 ns, so the bound in use is the tighter one.
 
-At the partition's boundary an input pad and its route are modelled as a sg13g2_buf_2 driver. The pad's own drive is close to that of sg13g2_buf_4, and the route's resistance weakens it. Each output drives at most 0.15 pF (the pad's input pin and 600 um of route) and at least 0.03 pF, which sets the hold case.
+At the partition's boundary an input pad and its route are modelled as a sg13g2_buf_2 driver, the pixel inputs aside. The pad's own drive is close to that of sg13g2_buf_4, and the route's resistance weakens it. Each output drives at most 0.15 pF (the pad's input pin and 600 um of route) and at least 0.03 pF, which sets the hold case.
 
 Floorplan
 ---------
