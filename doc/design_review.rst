@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. Five faults found by driving the pins of both revisions against the documents are F1 to F5, and a review of their repair by one reviewer who had no part in it, with the requirements, the documents and the change, added FR-1 to FR-4. For F1 to F5 and FR-1 to FR-4 the last column names the bench run that covers the case, which fails on the design before the repair and passes after it, and the record build of the repaired design (run "one configuration a frame"). The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. Five faults found by driving the pins of both revisions against the documents are F1 to F5, and a review of their repair by one reviewer who had no part in it, with the requirements, the documents and the change, added FR-1 to FR-4. Flat timing of the repaired design's record build showed the pixel input budgets too short for the routes as built (FT-1), and a review of their repair by one reviewer who had no part in it, with the requirements, the specification, the constraints and that build's layout, added FT-2 to FT-5. For F1 to F5 and FR-1 to FR-4 the last column names the bench run that covers the case, which fails on the design before the repair and passes after it, and the record build of the repaired design (run "one configuration a frame"). The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - minor
      - The default is taken in the deciding cycle, with the decision, and one that lands in that cycle counts for the next build.
      - no bench run lands a handshake in that one core cycle, so the case rests on reading the RTL. The run ``grid`` covers defaults that land before a build and during one
+   * - FT-1
+     - Flat timing of the record build of commit 203bca0 read pix_in_data[0] 0.61 ns later than the partition's timing and missed setup by 0.015 ns. The pixel input pads drive up to 1.8 mm of route to the north channel, three times the allowance of the budgets, and the buf_2 model of the clock pad moved the capturing edge a second time.
+     - serious
+     - The pixel input maxima are taken from the routes as built, with the clock pad model added back, 5.28 and 6.41 ns.
+     - ``make check-flat-timing`` of the record build of commit e758bfc under both Liberty revisions, and ``signoff`` slack of the partition
+   * - FT-2
+     - The kept falling-launch minimum of -0.26 ns read hold up to 0.14 ns better in the partition than in flat timing at slow (pix_in_data[11] and [10], the short routes), because the clock pad's slow edge slows the pixel clock multiplexer and the clock's route adds 0.18 ns.
+     - minor
+     - -0.45 ns, below the -0.40 ns that matches flat timing on that layout.
+     - as FT-1, hold at both corners
+   * - FT-3
+     - The budgets left out the slow edge at the partition's first cell. A hold delay cell behind the 1.8 mm route took 1.154 ns in flat timing against 0.846 ns in the partition, so the new maxima held in functional mode by 0.042 ns only, and in the test modes the pixel inputs stayed 0.15 ns optimistic.
+     - serious
+     - The pixel inputs get the pads' edge, 0.9 ns for setup and 0.05 ns for hold, in place of the buf_2 driver, and 12.0 ns in the test modes.
+     - as FT-1, in every mode
+   * - FT-4
+     - The input pad table was taken at a 1.0 ns edge, while the pad library, which measures from 10 to 90%, sees the board's 1.0 ns edge as 1.33 ns, which makes the pad fall up to 0.19 ns later.
+     - minor
+     - The table at 1.33 ns. Ring inputs and tester inputs take 46.44 and 11.44 ns, and the chip's rst_n bound of 10.81 ns is kept as the tighter.
+     - ``signoff`` slack of both levels in every mode
+   * - FT-5
+     - In the test modes pix_out_clk falls on the falling edge of core_clk, which the input pad delays 1.2 ns more than the rising one, and the budget counted only the rising edge, so the partition read its setup 0.68 ns better than flat timing did.
+     - minor
+     - A budget of its own for pix_out_clk's falling edge, 15.67 ns.
+     - as FT-1, shift and capture
