@@ -102,7 +102,7 @@ load_ff = 150
 [[timing.port]]
 name = "pix_in_*"
 modes = ["func"]
-input_ns = [0.76, 5.28]
+input_ns = [0.76, 4.86]
 both_edges = true
 
 [[timing.port]]
@@ -119,7 +119,7 @@ output_ns = [1.47, 44.90]
 [[timing.port]]
 name = "pix_in_*"
 modes = ["shift", "capture"]
-input_ns = [0.76, 12.0]
+input_ns = [0.76, 11.60]
 
 [[timing.port]]
 name = "pix_out_*"

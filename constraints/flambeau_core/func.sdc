@@ -40,29 +40,18 @@ set_max_transition 1.0 [current_design]
 # pad's input pin and up to 600 um of route, and the shortest route sets the hold case.
 # The partition's timing views are written without it, because the view would
 # count the driving cell into every arc and the chip adds its own pads.
-set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
-set pixel_input_names {}
-foreach port $pixel_inputs {
-  lappend pixel_input_names [get_full_name $port]
-}
-set other_inputs {}
-foreach port [all_inputs] {
-  if { [get_full_name $port] ni $pixel_input_names } {
-    lappend other_inputs $port
-  }
-}
 if { ![info exists ::timing_view] } {
-  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $other_inputs
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 }
 set_load -max 0.15 [all_outputs]
 set_load -min 0.03 [all_outputs]
 
-# The pixel input pads drive up to 1.8 mm of route and reach the partition with
-# edges of up to 0.9 ns at slow, which slow its first cells. Their delay stays in
-# the pads' budgets below, so the ports get the edge alone, and the shortest
-# route's fast edge for hold.
-set_input_transition -max 0.9 $pixel_inputs
-set_input_transition -min 0.05 $pixel_inputs
+# The pixel input pads drive up to 1.8 mm of route, which gives the partition's
+# first cells edges of 0.8 to 1.0 ns at slow. Part of the route's capacitance is
+# put on the ports, for edges of about 0.8 ns within the 1.0 ns limit, and the
+# driver's delay into it is taken out of their budgets.
+set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
+set_load -max 0.20 $pixel_inputs
 
 # PIXEL INPUT
 
@@ -73,12 +62,12 @@ set_input_transition -min 0.05 $pixel_inputs
 # give exactly these checks. The delays count from the edge at the pix_in_clk pin, so
 # the partition's clock insertion delay stays in the path as it does at the chip. They
 # differ by edge because the input pads fall up to 1 ns later than they rise.
-# The maxima take the longest pad route of the chip, 1.8 mm from the south-west pad
-# to the north channel, and add back the delay of this file's own model of the clock
-# pad on the capturing edge, so that flat timing of the chip cannot read them late.
-set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -max 5.28 $pixel_inputs
+# The maxima take the worst pad route of the chip, 1.8 mm from the south-west pad to
+# the north channel. They add back the delay of this file's model of the clock pad
+# on the capturing edge, and take out the model's delay into the route on the data.
+set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -max 4.86 $pixel_inputs
 set_input_delay -clock clk_pix -reference_pin [get_ports pix_in_clk] -min 0.76 $pixel_inputs
-set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -max 6.41 $pixel_inputs
+set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -max 5.99 $pixel_inputs
 set_input_delay -clock clk_pix -clock_fall -reference_pin [get_ports pix_in_clk] -add_delay -min -0.45 $pixel_inputs
 
 # PIXEL OUTPUT

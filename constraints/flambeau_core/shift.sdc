@@ -32,39 +32,29 @@ set_max_transition 1.0 [current_design]
 # pad's input pin and up to 600 um of route, and the shortest route sets the hold case.
 # The partition's timing views are written without it, because the view would
 # count the driving cell into every arc and the chip adds its own pads.
-set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
-set pixel_input_names {}
-foreach port $pixel_inputs {
-  lappend pixel_input_names [get_full_name $port]
-}
-set other_inputs {}
-foreach port [all_inputs] {
-  if { [get_full_name $port] ni $pixel_input_names } {
-    lappend other_inputs $port
-  }
-}
 if { ![info exists ::timing_view] } {
-  set_driving_cell -lib_cell sg13g2_buf_2 -pin X $other_inputs
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 }
 set_load -max 0.15 [all_outputs]
 set_load -min 0.03 [all_outputs]
 
-# The pixel input pads drive up to 1.8 mm of route and reach the partition with
-# edges of up to 0.9 ns at slow, which slow its first cells. Their delay stays in
-# the pads' budgets below, so the ports get the edge alone, and the shortest
-# route's fast edge for hold.
-set_input_transition -max 0.9 $pixel_inputs
-set_input_transition -min 0.05 $pixel_inputs
+# The pixel input pads drive up to 1.8 mm of route, which gives the partition's
+# first cells edges of 0.8 to 1.0 ns at slow. Part of the route's capacitance is
+# put on the ports, for edges of about 0.8 ns within the 1.0 ns limit, and the
+# driver's delay into it is taken out of their budgets.
+set pixel_inputs [get_ports {pix_in_data[*] pix_in_fv pix_in_lv}]
+set_load -max 0.20 $pixel_inputs
 
 # TESTER INPUTS
 
 # Tester budgets count from the edge at the core_clk pin, and pix_in_data carries the
-# scan inputs. The pixel inputs' maximum allows for their 1.8 mm routes.
+# scan inputs. The pixel inputs' maximum allows for their 1.8 mm routes, less the
+# driver's delay into them.
 set tester_inputs [get_ports {ring_in ring_load scan_en}]
 
 set_input_delay -clock clk_test -reference_pin [get_ports core_clk] -max 11.44 $tester_inputs
 set_input_delay -clock clk_test -reference_pin [get_ports core_clk] -min 0.76 $tester_inputs
-set_input_delay -clock clk_test -reference_pin [get_ports core_clk] -max 12.0 $pixel_inputs
+set_input_delay -clock clk_test -reference_pin [get_ports core_clk] -max 11.60 $pixel_inputs
 set_input_delay -clock clk_test -reference_pin [get_ports core_clk] -min 0.76 $pixel_inputs
 
 # TESTER OUTPUTS
