@@ -220,7 +220,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - FT-1
      - Flat timing of the record build of commit 203bca0 read pix_in_data[0] 0.61 ns later than the partition's timing and missed setup by 0.015 ns. The pixel input pads drive up to 1.8 mm of route to the north channel, three times the allowance of the budgets, and the buf_2 model of the clock pad moved the capturing edge a second time.
      - serious
-     - The pixel input maxima are taken from the routes as built, with the clock pad model added back, 5.28 and 6.41 ns.
+     - The pixel input maxima are taken from the routes as built, with the clock pad model added back and the port driver's delay into the route taken out, 4.86 and 5.99 ns.
      - ``make check-flat-timing`` of the record build of commit e758bfc under both Liberty revisions, and ``signoff`` slack of the partition
    * - FT-2
      - The kept falling-launch minimum of -0.26 ns read hold up to 0.14 ns better in the partition than in flat timing at slow (pix_in_data[11] and [10], the short routes), because the clock pad's slow edge slows the pixel clock multiplexer and the clock's route adds 0.18 ns.
@@ -230,7 +230,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - FT-3
      - The budgets left out the slow edge at the partition's first cell. A hold delay cell behind the 1.8 mm route took 1.154 ns in flat timing against 0.846 ns in the partition, so the new maxima held in functional mode by 0.042 ns only, and in the test modes the pixel inputs stayed 0.15 ns optimistic.
      - serious
-     - The pixel inputs get the pads' edge, 0.9 ns for setup and 0.05 ns for hold, in place of the buf_2 driver, and 12.0 ns in the test modes.
+     - The pixel inputs get 0.20 pF of the route as an outside load on their buf_2 driver, for edges of 0.65 to 0.82 ns at slow, and 11.60 ns in the test modes.
      - as FT-1, in every mode
    * - FT-4
      - The input pad table was taken at a 1.0 ns edge, while the pad library, which measures from 10 to 90%, sees the board's 1.0 ns edge as 1.33 ns, which makes the pad fall up to 0.19 ns later.

@@ -762,14 +762,14 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 1.0
      - 4.5
      - 0.76
-     - 5.28
+     - 4.86
    * - pix_in_data, pix_in_fv, pix_in_lv
      - func
      - pix_in_clk falling
      - 1.0
      - 4.5
      - -0.45
-     - 6.41
+     - 5.99
    * - pix_out_data, pix_out_fv, pix_out_lv
      - func
      - pix_out_clk rising
@@ -797,7 +797,7 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 1.0
      - 10.0
      - 0.76
-     - 12.0
+     - 11.60
    * - ring_in, ring_load, scan_en
      - shift, capture
      - core_clk rising
@@ -832,8 +832,9 @@ The pixel input pads span the whole west edge, while the partition's pixel pins 
 * The worst of these routes loads its pad with 0.29 pF (effective) and adds 0.26 ns of wire delay at slow and 0.19 ns at fast.
 * pix_in_clk has a route of its own, 0.8 mm long.
 * The partition's constraints drive pix_in_clk through a sg13g2_buf_2, which already moves the capturing edge by its own delay. That delay (``m``) is added back.
+* The pixel inputs keep the buf_2 driver and get 0.20 pF of outside load, part of the worst route's 0.29 pF, so that their first cells see edges of 0.65 to 0.82 ns at slow. The chip gives them 0.85 to 1.0 ns, and 0.20 pF keeps the model within the partition's 1.0 ns transition limit. The driver's delay into that load (``t``, the lesser edge at the smallest inner load) is taken out, since ``d`` holds the pad's delay already.
 
-The maximum is ``chip max + late d + w - early c + m`` of the capturing edge, with ``d`` and ``w`` on the longest route and ``c`` on the clock's own route.
+The maximum is ``chip max + late d + w - early c + m - t`` of the capturing edge, with ``d`` and ``w`` on the longest route and ``c`` on the clock's own route.
 
 .. list-table:: Pixel input maxima from the routes as built, in ns
    :header-rows: 1
@@ -844,6 +845,7 @@ The maximum is ``chip max + late d + w - early c + m`` of the capturing edge, wi
      - w
      - Early c
      - m
+     - t
      - Maximum
    * - rising
      - slow
@@ -851,40 +853,44 @@ The maximum is ``chip max + late d + w - early c + m`` of the capturing edge, wi
      - 0.259
      - 1.428
      - 0.328
-     - 5.278
+     - 0.42
+     - 4.858
    * - rising
      - fast
      - 1.042
      - 0.193
      - 0.939
      - 0.117
-     - 4.913
+     - 0.17
+     - 4.743
    * - falling
      - slow
      - 1.619
      - 0.259
      - 0.351
      - 0.376
-     - 6.403
+     - 0.42
+     - 5.983
    * - falling
      - fast
      - 1.042
      - 0.193
      - 0.097
      - 0.134
-     - 5.772
+     - 0.17
+     - 5.602
 
-The pixel inputs have no driving cell in the partition's constraints, since the budgets hold the pads' delay. They get the pads' edge instead, up to 0.9 ns at slow after the longest route, and 0.05 ns for hold. On the record build's layout a hold delay cell at pix_in_data[0] took 1.154 ns behind that edge in flat timing, against 0.846 ns behind the buf_2 model.
+The edge matters most at a hold delay cell. On the record build's layout the one at pix_in_data[0] took 1.154 ns behind the chip's edge in flat timing, against 0.846 ns behind the buf_2 model at the port's own load. With the outside load the partition reads every pixel input's setup on that layout 0.25 to 0.9 ns below flat timing.
 
 The minima are checked against flat timing of the same layout, since the clock side adds terms that the formula leaves out. pix_in_clk's pad gives the pixel clock multiplexer a 0.88 ns edge, which slows it by 0.08 ns at slow, and the clock's route adds 0.18 ns. The falling launch's minimum of -0.45 ns is below the -0.40 ns that the partition needs there to read hold no better than flat timing at slow. The rising launch's minimum of 0.76 ns is cautious by 0.11 ns at slow and 0.15 ns at fast.
 
-In the test modes the pixel inputs take 12.0 ns, above the 11.93 ns at which the partition's setup at pix_in_data[0] matches flat timing on that layout. pix_out_clk is a copy of clk_test there, and it falls on the falling edge of core_clk, which the input pad delays 1.2 ns more than the rising one, so its falling edge has a budget of its own with the pad's late fall.
+In the test modes the pixel inputs take 11.60 ns. With the buf_2 driver alone the partition's setup at pix_in_data[0] matched flat timing on that layout at 11.93 ns, and the outside load adds 0.34 ns of driver delay at slow. pix_out_clk is a copy of clk_test there, and it falls on the falling edge of core_clk, which the input pad delays 1.2 ns more than the rising one, so its falling edge has a budget of its own with the pad's late fall.
 
 The other ports keep the 600 um allowance. Their routes as built are timed in the flat timing of the chip, which in that build missed at one pixel input only.
 
 Input budgets are input delays and output budgets are output delays. A negative input minimum means that data may change before the edge reaches the partition pin. A positive output minimum means that the pads alone hold the data long enough.
 
-Inside the partition this leaves the large sample 4.37 ns, from 5.28 ns after the rising edge to 0.45 ns before the falling edge, and the small sample 4.45 ns. The pixel outputs must change between 2.31 and 11.08 ns after pix_out_clk at the partition pin, against 1.55 and 11.60 ns at the chip's pins.
+Inside the partition this leaves the large sample 4.79 ns, from 4.86 ns after the rising edge to 0.45 ns before the falling edge, and the small sample 4.87 ns. The pixel outputs must change between 2.31 and 11.08 ns after pix_out_clk at the partition pin, against 1.55 and 11.60 ns at the chip's pins.
 
 The asynchronous ports are bounded by set_max_delay. Inside the partition, rst_n and the paths to irq and status take at most one core clock period, 9.434 ns. At the chip the bound adds the pad and the wire allowance, 10.81 ns for rst_n and 14.08 ns for irq and status. The rst_n bound was taken with the input pad at a 1.0 ns edge. At the pad library's 1.33 ns it would be 10.99 ns, so the bound in use is the tighter one.
 
