@@ -880,7 +880,7 @@ The maximum is ``chip max + late d + w - early c + m - t`` of the capturing edge
      - 0.17
      - 5.602
 
-The edge matters most at a hold delay cell. On the record build's layout the one at pix_in_data[0] took 1.154 ns behind the chip's edge in flat timing, against 0.846 ns behind the buf_2 model at the port's own load. With the outside load the partition reads every pixel input's setup on that layout 0.25 to 0.9 ns below flat timing.
+The edge matters most at a hold delay cell. On the record build's layout the one at pix_in_data[0] took 1.154 ns behind the chip's edge in flat timing, against 0.846 ns behind the buf_2 model at the port's own load. With the outside load the partition reads every pixel input's setup on that layout 0.25 to 0.97 ns below flat timing.
 
 The minima are checked against flat timing of the same layout, since the clock side adds terms that the formula leaves out. pix_in_clk's pad gives the pixel clock multiplexer a 0.88 ns edge, which slows it by 0.08 ns at slow, and the clock's route adds 0.18 ns. The falling launch's minimum of -0.45 ns is below the -0.40 ns that the partition needs there to read hold no better than flat timing at slow. The rising launch's minimum of 0.76 ns is cautious by 0.11 ns at slow and 0.15 ns at fast.
 
