@@ -7,6 +7,7 @@ module flambeau_tb;
   localparam END_CLOCKS = 16; // padding line end to frame_end on irq
   localparam COPY_CLOCKS = 97; // frame_end on irq to the copy of a waiting load
   localparam COPY_FV = 3; // pixel clocks from that copy to the next fv rise
+  localparam RESET_SETTLE = 1.0; // ns from the rst_n fall to outputs that must be low
   localparam FV_LEAD = 33; // fv rises when capture has registered row 1
   localparam LEAD = 8;
   localparam TRAIL = 4;
@@ -845,7 +846,13 @@ module flambeau_tb;
     begin
       reset_event;
       rst_n = 1'b0;
-      #(length);
+      #(RESET_SETTLE);
+      if (monitor_on && {pix_out_fv, pix_out_lv, pix_out_data, status, irq} !== 15'd0) begin
+        $sformat(message, "%0.1f ns after rst_n fell: pix_out_fv %b pix_out_lv %b pix_out_data %h status %b irq %b",
+                 RESET_SETTLE, pix_out_fv, pix_out_lv, pix_out_data, status, irq);
+        report;
+      end
+      #(length - RESET_SETTLE);
       if (monitor_on && {pix_out_fv, pix_out_lv, pix_out_data, status, irq, ring_out} !== 17'd0) begin
         $sformat(message, "during rst_n: pix_out_fv %b pix_out_lv %b pix_out_data %h status %b irq %b ring_out %b",
                  pix_out_fv, pix_out_lv, pix_out_data, status, irq, ring_out);

@@ -194,6 +194,12 @@ def check_one_default(model, now, following, fields):
     assert broken.run_frame(*following) != expected
 
 
+def check_pixel_lit(model, rows, lines, row, column):
+    """The output pixel at a reset is not 0, so a held output register shows."""
+    output = copy.deepcopy(model).run_frame(*rows, lines=lines)
+    assert output[row][column] != 0
+
+
 def check_fields_show(model, rows, fields):
     """A frame run at its own geometry on the other fields of a later load comes out differently."""
     lines = len(rows[0])
@@ -939,6 +945,12 @@ def resets():
     case.handshake(base)
     case.ring(base)
     case.frame(0, 8, 144, first=True)
+
+    # rst_n 5 ns after the launch of output pixel (20, 9), which is not 0
+    check_pixel_lit(case.model, case.rows(0, 9, 128, 32, 11, None), 11, 9, 20)
+    case.frame(0, 9, 144, event=("rst_n", 10, K + 20, 5000))
+    case.ring(base, first=True)
+    case.frame(0, 10, 144, first=True)
     return case
 
 
