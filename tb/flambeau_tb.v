@@ -34,6 +34,7 @@ module flambeau_tb;
   localparam STEP_JUNK = 12;
   localparam STEP_FIGURES = 13;
   localparam STEP_WATCHDOG = 14;
+  localparam STEP_CAPTURE = 15;
 
   localparam EVENT_RESET = 1;
   localparam EVENT_LAND = 3;
@@ -1039,6 +1040,69 @@ module flambeau_tb;
     end
   endtask
 
+  // CAPTURE MODE
+  // With scan_mode high the ring runs on core_clk and rst_n reaches every
+  // domain without its synchronizer, so the word is shifted on core_clk.
+  task capture_mode;
+    reg [519:0] word;
+    reg [519:0] control;
+    integer i;
+    begin
+      word = rings[4 * ring_index];
+      control = rings[4 * ring_index + 3];
+      monitor_on = 1'b0;
+      rst_n = 1'b0;
+      #(input_delay);
+      scan_mode = 1'b1;
+      scan_en = 1'b0;
+      #(reset_length);
+      @(posedge core_clk);
+      #(input_delay);
+      rst_n = 1'b1;
+      repeat (INIT_CLOCKS)
+        @(posedge core_clk);
+
+      // Shift and load
+      for (i = 0; i < 520; i = i + 1) begin
+        #(input_delay);
+        ring_in = word[i];
+        @(posedge core_clk);
+      end
+      #(input_delay);
+      ring_in = 1'b0;
+      ring_load = 1'b1;
+      @(posedge core_clk);
+      #(input_delay);
+      ring_load = 1'b0;
+
+      // Second load inside the handshake
+      @(posedge core_clk);
+      #(input_delay);
+      ring_load = 1'b1;
+      @(posedge core_clk);
+      #(input_delay);
+      ring_load = 1'b0;
+      repeat (32)
+        @(posedge core_clk);
+      if (irq !== control[1]) begin
+        $sformat(message, "capture mode, ring access %0d: irq is %b, expected %b", ring_index, irq, control[1]);
+        report;
+      end
+
+      // Back to mode func through rst_n
+      #(input_delay);
+      rst_n = 1'b0;
+      #(RESET_SETTLE);
+      if (irq !== 1'b0) begin
+        $sformat(message, "capture mode: irq is %b %0.1f ns after rst_n fell", irq, RESET_SETTLE);
+        report;
+      end
+      scan_mode = 1'b0;
+      ring_index = ring_index + 1;
+      reset_pulse(reset_length);
+    end
+  endtask
+
   always begin : ring_worker
     wait (ring_request);
     ring_access(ring_request_first);
@@ -1216,6 +1280,8 @@ module flambeau_tb;
           junk_traffic(argument);
         STEP_FIGURES:
           print_figures(argument);
+        STEP_CAPTURE:
+          capture_mode;
         default: begin
           $sformat(message, "unknown step %0d", entry[63:56]);
           report;

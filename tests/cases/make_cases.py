@@ -41,6 +41,9 @@ FIRST_WORD_RESET_OFFSETS_PS = list(range(0, 20000, 5000))
 # lands near the middle of the 153 knots of a default build
 DEFAULT_BUILD_LANDING = 84
 
+# Test clock of the capture mode
+TEST_CLOCK_PS = 40000
+
 # BENCH STEPS
 STEP_END = 0
 STEP_RING = 1
@@ -57,6 +60,7 @@ STEP_STATUS = 11
 STEP_JUNK = 12
 STEP_FIGURES = 13
 STEP_WATCHDOG = 14
+STEP_CAPTURE = 15
 
 EVENT_RESET = 1
 EVENT_LOAD = 2
@@ -324,6 +328,15 @@ class Case:
         self.add_ring(fields, handshake=False, readback=False)
         self.step(STEP_RING_THEN_RESET, offset_ps)
         self.rst_n()
+
+    def capture_mode(self, fields, clock_ps):
+        """A load and an overrun through the ring on core_clk with scan_mode
+        high, then rst_n. irq must show load_overrun through the new mask."""
+        assert fields["irq_mask"] == 1 << fm.IRQ_LOAD_OVERRUN
+        self.rings.append((fm.ring_word(fields), 0, 0, 1 | (1 << 1)))
+        self.step(STEP_CAPTURE)
+        self.rst_n()
+        self.estimate_ns += 2 * RESET_NS + (CLEAR_CLOCKS + 560) * clock_ps / 1000.0
 
     # RESETS
 
@@ -951,6 +964,13 @@ def resets():
     case.frame(0, 9, 144, event=("rst_n", 10, K + 20, 5000))
     case.ring(base, first=True)
     case.frame(0, 10, 144, first=True)
+
+    # Capture mode, in which rst_n reaches every domain without a synchronizer
+    case.core_clock(TEST_CLOCK_PS)
+    case.capture_mode(dict(base, irq_mask=0x80), TEST_CLOCK_PS)
+    case.core_clock(1)
+    case.ring(base, first=True)
+    case.frame(0, 11, 144, first=True)
     return case
 
 
