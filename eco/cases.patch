@@ -7,7 +7,7 @@
  import math
  import os
  import sys
-@@ -229,6 +230,158 @@
+@@ -238,6 +239,158 @@
      return fm.pack_noise_table(entries)
  
  
@@ -166,7 +166,7 @@
  # CASE
  
  class Case:
-@@ -257,9 +410,7 @@
+@@ -266,9 +419,7 @@
          self.snapshot_irq = 0
          self.snapshot_unknown = 0
          self.snapshot_offsets = 0
@@ -176,7 +176,7 @@
          self.measured_period = 1650
  
      def step(self, op, argument=0):
-@@ -269,9 +420,7 @@
+@@ -278,9 +429,7 @@
  
      def capture(self):
          value = fm.status_capture(self.holding, self.snapshot_irq, self.snapshot_offsets)
@@ -187,7 +187,7 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -285,7 +434,6 @@
+@@ -294,7 +443,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
          self.snapshot_offsets = loaded
@@ -195,7 +195,7 @@
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -352,7 +500,6 @@
+@@ -361,7 +509,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -394,6 +541,11 @@
+@@ -403,6 +550,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -506,14 +658,12 @@
+@@ -515,14 +667,12 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -230,7 +230,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -629,7 +779,6 @@
+@@ -638,7 +788,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -238,7 +238,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -640,7 +789,6 @@
+@@ -649,7 +798,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -246,7 +246,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -703,7 +851,7 @@
+@@ -712,7 +860,7 @@
  
  def workload():
      case = Case("workload")
@@ -255,7 +255,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -829,8 +977,14 @@
+@@ -838,8 +986,14 @@
  
  def grid():
      case = Case("grid")
@@ -271,7 +271,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -846,6 +1000,17 @@
+@@ -855,6 +1009,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -289,7 +289,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -978,7 +1143,15 @@
+@@ -987,7 +1152,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

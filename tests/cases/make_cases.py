@@ -198,6 +198,15 @@ def check_one_default(model, now, following, fields):
     assert broken.run_frame(*following) != expected
 
 
+def check_default_shows(model, rows, ratio):
+    """The next frame comes out differently on a grid of one default ratio."""
+    expected = copy.deepcopy(model).run_frame(*rows)
+    other = copy.deepcopy(model)
+    other.grids[other.grid_bank ^ 1] = [[ratio] * 4 for _ in range(fm.KNOTS_X * fm.KNOTS_Y)]
+    other.swap_pending = True
+    assert other.run_frame(*rows) != expected
+
+
 def check_pixel_lit(model, rows, lines, row, column):
     """The output pixel at a reset is not 0, so a held output register shows."""
     output = copy.deepcopy(model).run_frame(*rows, lines=lines)
@@ -1017,6 +1026,17 @@ def soft_resets():
     case.wait(2000)
     case.release(base)
     case.frame(0, 11, 144, first=True)
+
+    # A pixel soft reset cuts a frame while the default of its own load waits
+    # for a build. The cut frame builds nothing, so the first frame after the
+    # release runs on the estimated grid and the default is written after it.
+    changed = dict(base, default_ratio=3000)
+    case.frame(0, 12, 144, event=("load", 9, 20, 0), ring=dict(changed, pix_soft_reset=1))
+    case.status(0)
+    case.release(changed)
+    check_default_shows(case.model, case.rows(0, 13, 128, 32, 32, None), 3000)
+    case.frame(0, 13, 144, first=True)
+    case.frame(0, 14, 144)
     return case
 
 
