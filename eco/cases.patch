@@ -7,7 +7,7 @@
  import math
  import os
  import sys
-@@ -238,6 +239,158 @@
+@@ -244,6 +245,158 @@
      return fm.pack_noise_table(entries)
  
  
@@ -166,7 +166,7 @@
  # CASE
  
  class Case:
-@@ -266,9 +419,7 @@
+@@ -273,9 +426,7 @@
          self.snapshot_irq = 0
          self.snapshot_unknown = 0
          self.snapshot_offsets = 0
@@ -176,7 +176,7 @@
          self.measured_period = 1650
  
      def step(self, op, argument=0):
-@@ -278,9 +429,7 @@
+@@ -285,9 +436,7 @@
  
      def capture(self):
          value = fm.status_capture(self.holding, self.snapshot_irq, self.snapshot_offsets)
@@ -187,7 +187,7 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -294,7 +443,6 @@
+@@ -301,7 +450,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
          self.snapshot_offsets = loaded
@@ -195,7 +195,7 @@
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -361,7 +509,6 @@
+@@ -377,7 +525,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -403,6 +550,11 @@
+@@ -419,6 +566,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -515,14 +667,12 @@
+@@ -531,7 +683,6 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -223,6 +223,7 @@
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
                      m.pending = programmed
+@@ -556,7 +707,6 @@
                  else:
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
@@ -230,7 +231,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -638,7 +788,6 @@
+@@ -672,7 +822,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -238,7 +239,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -649,7 +798,6 @@
+@@ -683,7 +832,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -246,7 +247,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -712,7 +860,7 @@
+@@ -746,7 +894,7 @@
  
  def workload():
      case = Case("workload")
@@ -255,7 +256,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -838,8 +986,14 @@
+@@ -872,8 +1020,14 @@
  
  def grid():
      case = Case("grid")
@@ -271,7 +272,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -855,6 +1009,17 @@
+@@ -889,6 +1043,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -289,7 +290,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -987,7 +1152,15 @@
+@@ -1039,7 +1204,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -958,7 +958,7 @@ module flambeau_tb;
 
       // Load, and a second load inside the handshake
       if (control[5])
-        hold_load;
+        hold_load(control);
       #(ring_delay);
       ring_in = 1'b0;
       ring_load = 1'b1;
@@ -1022,9 +1022,12 @@ module flambeau_tb;
   // A held load waits with its word shifted in and ring_clk stopped. It lands
   // 2.25 core clocks before the drain that follows frame_end sends the copy of
   // the load ahead of it, so its own handshake lands just after that copy, and
-  // the quarter clock keeps its edge off the core clock's. The next frame's fv
-  // rises while the copy crosses to the pixel domain.
+  // the quarter clock keeps its edge off the core clock's. The next fv rises
+  // while the copy crosses to the pixel domain. A load placed against the
+  // build decision lands instead the given number of quarter core clocks after
+  // frame_end reaches irq, and the frames keep their own timing.
   task hold_load;
+    input [519:0] control;
     real copy_time;
     begin
       ring_running = 1'b0;
@@ -1034,9 +1037,13 @@ module flambeau_tb;
         report;
       end
       @(posedge irq);
-      copy_time = $realtime + COPY_CLOCKS * core_period;
-      ring_align(copy_time - 2.25 * core_period);
-      planned_start_edge = pix_edge + $rtoi((copy_time - pix_edge_time) / pix_period) + COPY_FV;
+      if (control[6]) begin
+        ring_align($realtime + control[19:8] * core_period / 4.0);
+      end else begin
+        copy_time = $realtime + COPY_CLOCKS * core_period;
+        ring_align(copy_time - 2.25 * core_period);
+        planned_start_edge = pix_edge + $rtoi((copy_time - pix_edge_time) / pix_period) + COPY_FV;
+      end
     end
   endtask
 

@@ -41,6 +41,12 @@ FIRST_WORD_RESET_OFFSETS_PS = list(range(0, 20000, 5000))
 # lands near the middle of the 153 knots of a default build
 DEFAULT_BUILD_LANDING = 84
 
+# Quarter core clocks from frame_end reaching irq to a held load whose
+# handshake lands in the cycle that decides the build after the frame. The
+# drain's 96 clocks start at the pop that raises the cause, irq follows two
+# clocks later, and the request synchronizer adds two more.
+DECIDING_QUARTERS = 370
+
 # Test clock of the capture mode
 TEST_CLOCK_PS = 40000
 
@@ -252,6 +258,7 @@ class Case:
         self.pixel_period = PIX_PERIOD_NS
         self.reset_ring()
         self.deferred = None
+        self.decided = None
         self.held = False
         if junk_ns:
             self.step(STEP_JUNK, junk_ns)
@@ -302,7 +309,7 @@ class Case:
             return 0, 0
         return 1, 1 if self.model.irq_pending & mask else 0
 
-    def add_ring(self, fields, overrun=False, handshake=True, passthrough=False, readback=True, held=False):
+    def add_ring(self, fields, overrun=False, handshake=True, passthrough=False, readback=True, held=False, decided=None):
         word = fm.ring_word(fields)
         expect, mask = self.capture()
         self.holding = word
@@ -316,6 +323,8 @@ class Case:
             mask = 0
         check, level = self.irq_expectation() if handshake else (0, 0)
         control = check | (level << 1) | (passthrough << 2) | (overrun << 3) | (readback << 4) | (held << 5)
+        if decided is not None:
+            control |= (1 << 6) | ((DECIDING_QUARTERS + 4 * decided) << 8)
         self.rings.append((word, expect & mask, mask, control))
         self.estimate_ns += (1060 + (520 if passthrough else 0)) * RING_PERIOD_NS
         return fields
@@ -329,6 +338,13 @@ class Case:
         self.add_ring(fields, handshake=False)
         self.deferred = fields
         self.step(STEP_RING_FORK, 1 if first else 0)
+
+    def ring_decided(self, fields, cycle):
+        """Access held until the next frame end, whose handshake lands the given
+        number of core clocks after the cycle that decides the build."""
+        self.add_ring(fields, handshake=False, readback=False, held=True, decided=cycle)
+        self.decided = (fields, cycle)
+        self.step(STEP_RING_FORK)
 
     def ring_join(self):
         self.step(STEP_RING_JOIN)
@@ -519,6 +535,24 @@ class Case:
                     grid_build = m.default_pending
                     output = self.run(large, small, driven, anomaly)
                     m.pending = programmed
+                elif self.decided is not None:
+                    fields, cycle = self.decided
+                    self.decided = None
+                    grid_build = m.default_pending or cycle < 0
+                    if cycle < 0:
+                        # The default lands before the build after this frame is decided
+                        end_frame = m.end_frame
+                        m.end_frame = lambda complete: (self.handshake(fields), end_frame(complete))
+                        try:
+                            output = self.run(large, small, driven, anomaly)
+                        finally:
+                            del m.end_frame
+                    else:
+                        # The load lands long before the curve build ends, but the
+                        # model raises curves_done with the frame end, so that bit
+                        # of the snapshot is left open
+                        output = self.run(large, small, driven, anomaly)
+                        self.handshake(fields, racing=1 << fm.IRQ_CURVES_DONE)
                 else:
                     grid_build = m.default_pending
                     output = self.run(large, small, driven, anomaly)
@@ -871,6 +905,24 @@ def grid():
     case.release(released)
     case.frame(1, 11, 144, first=True)
     case.frame(1, 12, 144)
+
+    # A second default lands one core clock before the cycle that decides the
+    # build after a frame, in that cycle, or one clock after it, while the
+    # default of an earlier load is pending. The build writes the second
+    # default only when it landed before that cycle, and the next frame end
+    # writes it otherwise.
+    deciding = dict(released, irq_mask=0x01, irq_clear=0xFF)
+    seed = 13
+    for cycle, first, second in ((-1, 2200, 3300), (0, 3600, 2600), (1, 4400, 3100)):
+        case.ring(dict(deciding, default_ratio=first))
+        case.ring_decided(dict(deciding, default_ratio=second, irq_clear=0), cycle)
+        case.frame(1, seed, 144)
+        case.ring_join()
+        written = second if cycle < 0 else first
+        check_default_shows(case.model, case.rows(1, seed + 1, 128, 48, 48, None), first + second - written)
+        case.frame(1, seed + 1, 144)
+        case.frame(1, seed + 2, 144)
+        seed += 3
     return case
 
 
