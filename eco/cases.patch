@@ -231,7 +231,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -672,7 +822,6 @@
+@@ -673,7 +823,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -239,7 +239,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -683,7 +832,6 @@
+@@ -684,7 +833,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -247,7 +247,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -746,7 +894,7 @@
+@@ -747,7 +895,7 @@
  
  def workload():
      case = Case("workload")
@@ -256,7 +256,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -872,8 +1020,14 @@
+@@ -873,8 +1021,14 @@
  
  def grid():
      case = Case("grid")
@@ -272,7 +272,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -889,6 +1043,17 @@
+@@ -890,6 +1044,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -290,7 +290,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -1039,7 +1204,15 @@
+@@ -1040,7 +1205,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

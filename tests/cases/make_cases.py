@@ -430,7 +430,7 @@ class Case:
 
     def frame(self, scene, seed, period, lines=None, anomaly=None, accepted=True, checked=True,
               blank_lines=None, pixel_period=None, first=False, event=None, ring=None, window=False,
-              timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None, closing=None):
+              timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None, closing=None, starved=False):
         m = self.model
         enabled_before = m.irq_pending & m.irq_mask
         # The lead and follow accesses of a frame with a held load have no
@@ -591,7 +591,8 @@ class Case:
                     loaded.grids, loaded.curves, loaded.histogram, loaded.irq_pending)
                 assert output != alternative
             for row in output:
-                self.pixels.extend(row)
+                # Every output slot of a starved frame finds the output FIFO empty and sends 0
+                self.pixels.extend([0] * len(row) if starved else row)
             if at_start or either:
                 for row in alternative:
                     self.pixels.extend(row)
@@ -624,7 +625,7 @@ class Case:
             descriptor |= anomaly[1] << 84
         descriptor |= (1 if grid_timed else 0) << 120
         descriptor |= (1 if accepted else 0) << 95
-        descriptor |= (1 if checked else 0) << 96
+        descriptor |= (1 if checked or starved else 0) << 96
         descriptor |= (1 if cut else 0) << 97
         descriptor |= check << 98
         descriptor |= level << 99
@@ -1156,11 +1157,13 @@ def blanking():
     # builds end. Its first pixel raises grid_swap, so irq marks the build's end.
     # That frame overflows the FIFO and is cut short, and rst_n follows it
     # after 40 lines, so that a build too late for the requirement is still timed.
+    # Its two output rows end before the builds do, so every slot finds the
+    # output FIFO empty and sends 0.
     for seed in (1, 2, 3):
         case.reset()
         case.ring(config(1280, 32, irq_mask=0x02), first=True)
         case.frame(0, seed, 1650, blank_lines=2, grid_timed=True)
-        case.frame(0, seed + 3, 1650, lines=2, checked=False, blank_lines=40)
+        case.frame(0, seed + 3, 1650, lines=2, checked=False, blank_lines=40, starved=True)
     case.figures(FIGURE_GRID)
 
     # The frame ends at its padding line while fv stays high. The next frame
