@@ -216,7 +216,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A default that lands in the cycle that decides a build was written by that build and stayed pending for the next, or missed a build stated to write it.
      - minor
      - The default is taken in the deciding cycle, with the decision, and one that lands in that cycle counts for the next build.
-     - bench run ``grid``: while one default is pending, a second lands one core clock before the deciding cycle, in it and one clock after it, and the two frames after each must match the model. It fails on RTL that takes the default one cycle earlier or later. The run also covers defaults that land before a build and during one
+     - bench run ``grid``: while one default is pending, a second lands one core clock before the deciding cycle, in it and one clock after it, and the two frames after each must match the model. It fails on RTL that takes the default one cycle earlier or later. The run also covers defaults that land before a build and during one. These sections ran at RTL only
    * - FT-1
      - Flat timing of the record build of commit 203bca0 read pix_in_data[0] 0.61 ns later than the partition's timing and missed setup by 0.015 ns. The pixel input pads drive up to 1.8 mm of route to the north channel, three times the allowance of the budgets, and the buf_2 model of the clock pad moved the capturing edge a second time.
      - serious

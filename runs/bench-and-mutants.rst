@@ -96,3 +96,143 @@ The unmodified RTL runs that frame on the follow load, and the run prints ``NOTE
      - 14
 
 Not run: gate-level simulation. A delay from the core clock to the irq pin moves the held load later against the copy, and the load has 1.25 core clocks of margin for it.
+
+Survivors of the chip's draw
+----------------------------
+
+The chip's draw, which simulates the partition inside the pad ring, left six mutants alive. Four of them change what the pins show in cases that the documents specify and that no run drove, and each now has a test. Two change nothing at the pins in any mode. We argued them from the RTL and checked the argument on scratch harnesses that are not kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 4
+     - u_output_timing.data_register is never reset
+     - caught by ``resets``. At a rst_n fall the register kept its word until the next pixel clock, where the interface wants the outputs low at once. The bench now checks them 1 ns after every rst_n fall, and the run has one 5 ns after the launch of output pixel (20, 9) of a 128x32 frame, which is not 0.
+   * - 14
+     - bit 0 of the output FIFO's Gray write pointer stuck at 1
+     - caught by ``blanking``. The read side sees one word more when the count written since the clear is a multiple of four, and one fewer when it is one short of such a multiple. With legal timing every slot sees at least two words, or one at a row end, where the count is a multiple of the width. The frames that the run sends two lines after a frame wait for the builds, so all their slots find the FIFO empty. Their 7,680 pixels are now compared with 0, and the mutant sends a stale word at the first slot of each.
+   * - 24
+     - the configuration reset synchronizer gives 0 in scan mode
+     - caught by ``resets``. No run set scan_mode before. A section in capture mode now shifts the ring on core_clk, loads a mask for load_overrun and overruns the handshake, and irq must rise. The mutant held irq_mask at its reset value.
+   * - 97
+     - drain_abandoned stuck at 0
+     - caught by ``soft_resets``. A pixel soft reset cuts a frame while the default of its own load is pending. The cut frame builds nothing, so the next frame must run on the estimated grid and the one after it on the default. The mutant wrote the default at the cut.
+   * - 102
+     - pixel_small loads in cycles without a pop and holds in a pop cycle
+     - equivalent at the pins, see below
+   * - 104
+     - row_cell[2] read inverted, also by the path that holds it
+     - equivalent at the pins, see below
+
+With each mutant applied by hand to a scratch copy of the RTL, the chip's runs fail from a start of all ones and from zeros::
+
+    resets: ERROR at 2615731.957 ns, step 23: 1.0 ns after rst_n fell: pix_out_fv 0 pix_out_lv 0 pix_out_data 9a6 status 0 irq 0
+    blanking: ERROR at 8577750.298 ns, step 9: frame 4 pixel (0, 0): expected 000, got 666
+    resets: ERROR at 3079234.957 ns, step 27: capture mode, ring access 8: irq is 0, expected 1
+    soft_resets: ERROR at 3869532.743 ns, step 42: frame 12 pixel (48, 0): expected e22, got d1d
+
+The same four fail with the ECO revision's black_level and cases.
+
+Mutant 102
+~~~~~~~~~~
+
+With the mutant, pixel_small takes the input FIFO's read word in every cycle without a pop and holds it in a pop cycle. A pop comes only in phase 0, so the cycle before it has no pop. The read pointer moves only at a pop, and an entry is written at least three core clocks before the pointer shows it, so that cycle already reads the popped word. pixel_small therefore holds the right sample while pixel_valid is high and differs only in cycles without it. Every stage after it uses the sample only with its valid: level_small, the ratio stages, corrected_small, the line buffer's held pixel and LB0 write, and the estimator's sums.
+
+A second chip with the mutant ran beside the real one through all 12 runs, and every output was compared at each falling edge of the three clocks. No output differed. pixel_small differed in 21,132 to 1,177,654 core clocks a run and in none with pixel_valid high. As a control, the same harness with mutant 97 showed 15,180 differing samples in ``soft_resets``.
+
+Mutant 104
+~~~~~~~~~~
+
+Yosys reads row_cell as one register, and the mutant inverts bit 2 for all of its readers, including the path that holds the value. The stored bit therefore toggles in every cycle without an update. Updates and reads act only with level_valid, in pixel slots that the free-running phase puts on one parity, so in every slot the bit has toggled an even number of times since the last update and reads as the original's. Only before the first pixel after a core reset does it stand the other way, and that pixel is a frame's first, which sets row_cell to 0 without reading it.
+
+A SymbiYosys proof of the original and the mutated estimator side by side, with the CS read data free, pixel slots on one parity of a phase register and a frame's first pixel first after reset, finds the value read in every slot equal, unbounded by k-induction, in about 1 s. With slots allowed in any cycle it fails at step 3. In the shadow chip through all 12 runs no output differed. The value read differed in 36,712 to 1,051,507 core clocks a run, and in a cycle with level_valid only at the first pixel after a core reset (1 to 16 a run).
+
+Review case FR-4
+~~~~~~~~~~~~~~~~
+
+The grid case now places a default's handshake against the cycle that decides the build after a frame. While the default of an earlier load is pending, a held load with a second default lands 91.5, 92.5 or 93.5 core clocks after frame_end reaches irq. A probe on a scratch copy of the RTL showed its take one core clock before the deciding cycle, in it and one clock after it. The build must write the second default in the first case and the earlier one in the other two, where the second follows at the next frame end, and the two frames after each must match the model. The run fails on scratch copies that take the ratio one cycle later, as the RTL did before the repair, or one cycle earlier::
+
+    later: ERROR at 5444521.108 ns, step 33: frame 16 pixel (0, 0): expected d5c, got d35
+    earlier: ERROR at 4584319.948 ns, step 27: frame 13 pixel (18, 0): expected 907, got 73f
+
+Draws and bench time
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Caught before
+     - Caught after
+     - Bar
+   * - chip, all modules
+     - 27 of 30
+     - 30 of 30
+     - 26
+   * - chip, control logic
+     - 17 of 20
+     - 18 of 20
+     - 14
+   * - partition, all modules
+     - 27 of 30
+     - 27 of 30
+     - 26
+   * - partition, control logic
+     - 20 of 20
+     - 20 of 20
+     - 14
+
+The partition's survivors are still 6, 19 and 26 above. The chip's are 102 and 104.
+
+.. list-table:: Processor seconds of each run at RTL, best of three on one core
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - workload
+     - 0.86
+     - 1.05
+   * - throughput
+     - 0.51
+     - 0.56
+   * - ring
+     - 2.83
+     - 2.84
+   * - grid
+     - 0.76
+     - 1.46
+   * - histogram
+     - 0.31
+     - 0.35
+   * - geometry
+     - 0.27
+     - 0.31
+   * - cut
+     - 0.64
+     - 0.65
+   * - resets
+     - 0.41
+     - 0.65
+   * - soft_resets
+     - 0.62
+     - 0.92
+   * - reset_sweep
+     - 1.60
+     - 1.86
+   * - random_start
+     - 0.19
+     - 0.21
+   * - blanking
+     - 4.87
+     - 4.86
+   * - total
+     - 13.9
+     - 15.7
+
+Only grid, resets and soft_resets gained frames. The other runs differ by the load of the machine, which also made the sign-off command's figure read 15.5 s before and 21.0 s after at the chip.
+
+Not run: gate-level simulation of the new sections. The FR-4 placement and the held load both count on the 96-clock drain, so a change of the drain moves them out of their cycle while the run still passes, and the probe should be repeated after one. The frames of ``blanking`` that must send 0 count on builds that outlast their two output rows, 5.55 lines against about 4.8.

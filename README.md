@@ -53,7 +53,7 @@ Every figure comes from the record build of the repaired design at commit `203bc
 Closed:
 - Specification (`doc/specification.rst`), interface (`doc/interface.rst`), review table (`doc/design_review.rst`), the pad list with board timing (`doc/pad_list.rst`, made by `scripts/pad_list.tcl`) and the integration notes (`doc/integration.rst`). The interface states the outcome wherever requests meet, including the frame's configuration at its fv rise, the end of a frame with fv held high, where pix_in_clk may stop, the shortest legal vertical blanking and the defaults of a build.
 - The five faults F1 to F5 found at the pins: one configuration a frame, FIFO storage without reset, the end-of-frame word after the padding line, a default build that holds its default, and scan_en timed in shift and capture with three fixed delay cells at its port. Each has a bench test that fails on the old RTL, and the review of the repair (FR-1 to FR-4) was acted on.
-- Bit-exact reference model and the chip-level testbench, 12 runs at RTL and in gate simulation at the frozen partition, the frozen chip and the ECO partition of the record build (the ECO chip's run was stopped before its gate simulation ended). Mutants 27 of 30 and 20 of 20 in control logic; the three survivors are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
+- Bit-exact reference model and the chip-level testbench, 12 runs at RTL and in gate simulation at the frozen partition, the frozen chip and the ECO partition of the record build (the ECO chip's run was stopped before its gate simulation ended). The sections added for the chip's survivors and for FR-4 ran at RTL only. Mutants at the partition 27 of 30 and 20 of 20 in control logic, and at the chip 30 of 30 and 18 of 20. The three survivors of the partition and the two of the chip are shown equivalent in functional mode (`runs/bench-and-mutants.rst`).
 - The partition flow from synthesis through scan stitching, clock trees of our own with the SRAM clock lead, hold repair, routing, repair and drive rounds on the routed wires, antennas, fill, GDS and the hand-off views; the chip flow from the pad ring to GDS with seal ring and fill; and the black-level ECO as patches in `eco/` with `make eco`.
 - `make signoff` rebuilds all four levels from a clean clone, runs `signoff run` on each and the own scripts on both revisions, and gathers the hand-off folder with `make handoff`.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and SRAM clock lead, the pad list check, flat timing, the strict antenna deck, the build times in blanking, the ECO chip against the frozen chip, and the floorplan, scan and scan enable delay check in CI.
@@ -68,7 +68,7 @@ Open:
 Weaknesses seen but not failing:
 - The lead stage's balance step does not settle. In the record build it sized 134, 64, 32 and 31 core tree buffers in its four rounds, and the tree skew on routed wires read 0.340, 0.357, 0.300 and 0.335 ns. After the repair rounds `make check-clock-skew` reads 0.297 ns against its limit of 0.30 ns.
 - Setup at func slow is limited by the pixel input port path (+0.593 ns at pix_in_data[0]). In the twin build of `2963a50` the view against flat timing gap at these inputs was about 0.46 ns, because the partition's constraints model the input pad as a sg13g2_buf_2; the constraints have not been changed for it.
-- The bench tests of F1 (handshakes that meet a frame's first pop) and F2 hit a window of one core clock by sweeping sub-clock offsets, and the test for the pending noise table lands its load 1.25 to 3 core clocks before the copy is sent. A pipeline change of a few cycles could move these cases out of their window while the runs still pass. FR-4, a default that lands in the cycle that decides a build, is covered only by reading the RTL.
+- The bench tests of F1 (handshakes that meet a frame's first pop) and F2 hit a window of one core clock by sweeping sub-clock offsets, and the test for the pending noise table lands its load 1.25 to 3 core clocks before the copy is sent. A pipeline change of a few cycles could move these cases out of their window while the runs still pass. The test of FR-4 places a default's handshake by its offset from frame_end on irq, so it counts on the 96-clock drain in the same way.
 - The pixel tree is still the tree builder's.
 - The ECO left the spare pool unused. Its cells sit in the north channel while the black-level registers were placed in the river, 576 um and more away, so a later change there also needs new cells.
 - The kit's extra DRC rules inside the partition ran only on earlier builds (`runs/clock-tree-twins.rst`), not on the record build.
