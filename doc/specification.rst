@@ -812,13 +812,6 @@ In the formulas below ``d`` is the data pad's delay, the worse of its two edges,
      - 10.0
      - 1.43
      - 14.73
-   * - pix_out_clk, falling
-     - shift, capture
-     - core_clk rising
-     - 0.0
-     - 10.0
-     - 1.43
-     - 15.67
    * - ring_out
      - shift, capture
      - core_clk rising
@@ -884,7 +877,7 @@ The edge matters most at a hold delay cell. On the record build's layout the one
 
 The minima are checked against flat timing of the same layout, since the clock side adds terms that the formula leaves out. pix_in_clk's pad gives the pixel clock multiplexer a 0.88 ns edge, which slows it by 0.08 ns at slow, and the clock's route adds 0.18 ns. The falling launch's minimum of -0.45 ns is below the -0.40 ns that the partition needs there to read hold no better than flat timing at slow. The rising launch's minimum of 0.76 ns is cautious by 0.11 ns at slow and 0.15 ns at fast.
 
-In the test modes the pixel inputs take 11.60 ns. With the buf_2 driver alone the partition's setup at pix_in_data[0] matched flat timing on that layout at 11.93 ns, and the outside load adds 0.34 ns of driver delay at slow. pix_out_clk is a copy of clk_test there, and it falls on the falling edge of core_clk, which the input pad delays 1.2 ns more than the rising one, so its falling edge has a budget of its own with the pad's late fall.
+In the test modes the pixel inputs take 11.60 ns. With the buf_2 driver alone the partition's setup at pix_in_data[0] matched flat timing on that layout at 11.93 ns, and the outside load adds 0.34 ns of driver delay at slow. pix_out_clk is a copy of clk_test there, and it falls on the falling edge of core_clk, which the input pad delays 1.2 ns more than the rising one, so its falling edge has a partition maximum of its own, 15.67 ns, with the pad's late fall.
 
 The other ports keep the 600 um allowance. Their routes as built are timed in the flat timing of the chip, which in that build missed at one pixel input only.
 
