@@ -216,5 +216,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (all four levels)
      - 43,059 (frozen), 43,236 (ECO)
      - one-configuration.rst
+   * - pixel input budgets from the routes as built
+     - de93edc
+     - both partitions and both chips to GDS; ``signoff run --record``: both partitions FAIL on electrical only (1.04 ns of slew at the lv delay line's first cell), frozen chip FAIL on levels only, ECO chip FAIL on levels only ([frozen] 7 of 7); flat timing passes under both Liberty revisions; tree skew 0.355 ns over its 0.30 ns target
+     - +0.539 (partition), +1.134 (chip, pixel input), +0.712 (flat)
+     - 0.00
+     - +0.062 (fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (all four levels)
+     - 43,215 (frozen), 43,390 (ECO)
+     - pixel-input-budgets.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.
