@@ -19,7 +19,7 @@ The pixel input pads span the whole west edge of the die, while the partition's 
                 u_core/hold16773/X          1.390  17.576 v   (0.236 ns of it wire)
                 slack                              -0.015
 
-Every long route read late, but only pix_in_data[0] and [9] had a hold delay cell in front of their delay lines, and [0] is the longest. The partition's setup against flat timing at func slow, per port (ns):
+Every long route read late. pix_in_data[0] and [9] had hold delay cells in front of their delay lines, and [0] also has the longest route. The partition's setup against flat timing at func slow, per port (ns):
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +92,7 @@ The maxima of the pixel input budgets now come from the routes as built (specifi
      - 14.73
      - 15.67
 
-On the layout of ``203bca0`` the changed constraints read every pixel input's setup 0.25 to 0.97 ns below flat timing, pix_in_data[0] at -0.265 ns and [9] at -0.090 ns, both behind their hold cells, and hold at fast 0.14 to 0.38 ns, where flat timing reads 0.55 ns and more. The flow now sees the hold cells' cost, so it should not put them there.
+On the layout of ``203bca0`` the changed constraints read every pixel input's setup 0.25 to 0.97 ns below flat timing, pix_in_data[0] at -0.265 ns and [9] at -0.090 ns, both behind their hold cells, and hold at fast 0.14 to 0.38 ns, where flat timing reads 0.55 ns and more. The flow then sees what such a hold cell costs, and in the build below it put none there.
 
 Review
 ------
