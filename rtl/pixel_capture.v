@@ -34,9 +34,11 @@ module pixel_capture (
     reg         pair_fv;
     reg         pair_lv;
     reg         fv_previous;
+    reg         frame_waiting;       // fv rose before the last frame ended
     reg         line_previous;
     wire        core_link_sync;
     wire        geometry_request_sync;
+    wire        geometry_due;
     wire        geometry_copy;
     reg  [10:0] next_width;
     reg  [9:0]  next_height;
@@ -57,6 +59,7 @@ module pixel_capture (
     reg  [10:0] period;
     wire        sensor_line;
     wire        line_rise;
+    wire        fv_rise;
     wire        accept_frame;
     wire        in_frame;
     wire [9:0]  lines_now;
@@ -157,9 +160,12 @@ module pixel_capture (
         .data_out(geometry_request_sync)
     );
 
-    // A new geometry is taken only between frames, so the core, which counts
-    // acknowledged copies, always knows the geometry of the frame it receives
-    assign geometry_copy = (geometry_request_sync != geometry_acknowledge) & ~frame_active & ~accept_frame;
+    // A new geometry is taken between frames or once the frame's fv has
+    // fallen, and never between an fv rise and the start of its frame. The
+    // core loads an acknowledged copy only after the frame in progress, so it
+    // always knows the geometry of the frame it receives.
+    assign geometry_due = geometry_request_sync != geometry_acknowledge;
+    assign geometry_copy = geometry_due & ~accept_frame & (~frame_active | (fv_fell & ~fv_rise & ~frame_waiting));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -188,7 +194,8 @@ module pixel_capture (
 
     assign sensor_line = pair_fv & pair_lv;
     assign line_rise = sensor_line & ~line_previous;
-    assign accept_frame = link_up & ~frame_active & pair_fv & ~fv_previous & geometry_valid;
+    assign fv_rise = pair_fv & ~fv_previous;
+    assign accept_frame = link_up & ~frame_active & (fv_rise | frame_waiting) & geometry_valid;
     assign in_frame = frame_active | accept_frame;
     // A line may start in the cycle that accepts its frame
     assign lines_now = accept_frame ? 10'd0 : line_count;
@@ -281,13 +288,25 @@ module pixel_capture (
         end
     end
 
+    // An fv rise during the padding line or the end-of-frame word starts its
+    // frame right after that word
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_waiting <= 1'b0;
+        end else if (!link_up | accept_frame) begin
+            frame_waiting <= 1'b0;
+        end else if (frame_active & fv_rise) begin
+            frame_waiting <= 1'b1;
+        end
+    end
+
     // Lines after the end-of-frame word and before fv falls are dropped
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             trailing <= 1'b0;
         end else if (!link_up | ~pair_fv) begin
             trailing <= 1'b0;
-        end else if (end_word) begin
+        end else if (end_word & ~fv_fell) begin
             trailing <= 1'b1;
         end
     end
