@@ -122,8 +122,14 @@ set sized {}
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   set changed 0
   foreach name [slow_drivers] {
-    set inst [$block findInst $name]
-    if { $inst == "NULL" || [$inst isDoNotTouch] } {
+    # Names come from the timer, and the database escapes the hierarchy
+    # separator in flattened names, so findInst would miss them
+    set cell [get_cells -quiet $name]
+    if { $cell == "" } {
+      error "Drive: $name is not in the design"
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if { [$inst isDoNotTouch] } {
       puts "Drive: $name is fixed and keeps its size"
       continue
     }

@@ -85,10 +85,11 @@ foreach inst [$block getInsts] {
 # The tree stage balanced the branches on estimated wires, and the routed
 # wires move them again: the first build with that balance read 0.45 ns of
 # skew at the slow corner after routing, against 0.22 ns on estimates. Each
-# round takes one more balance step on the routed wires. It runs before the
-# leads are measured, since a branch that it sizes moves the registers of a
-# macro's paths too, and leads measured before it swung by up to 0.2 ns from
-# round to round.
+# round takes one more balance step on the routed wires, which is kept only
+# if it narrows the spread, and then trims the ends of the spread. It runs
+# before the leads are measured, since a branch that it sizes moves the
+# registers of a macro's paths too, and leads measured before it swung by up
+# to 0.2 ns from round to round.
 source $::env(CORE_ROOT)/flow/core/tree_balance.tcl
 set core_arrivals {}
 foreach inst [$block getInsts] {
@@ -101,7 +102,20 @@ foreach inst [$block getInsts] {
 puts [format "Core clock: %d registers, min %.3f max %.3f ns, skew %.3f ns" [llength $core_arrivals] \
   [tcl::mathfunc::min {*}$core_arrivals] [tcl::mathfunc::max {*}$core_arrivals] \
   [expr { [tcl::mathfunc::max {*}$core_arrivals] - [tcl::mathfunc::min {*}$core_arrivals] }]]
+tree_leaves
+set spread_before [lindex [tree_spread] 0]
 set balanced [balance_pass [$block findInst u_clock_root] 1]
+set spread_after [lindex [tree_spread] 0]
+puts [format "Lead: %d core clock buffers sized, spread %.3f ns before, %.3f ns after" \
+  $balanced $spread_before $spread_after]
+if { $spread_after > $spread_before } {
+  foreach entry [lreverse $::resize_log] {
+    replace_cell {*}$entry
+  }
+  puts "Lead: the balance widened the spread, so its sizes are taken back"
+  set balanced 0
+}
+incr balanced [trim_pass 60]
 puts "Lead: $balanced core clock buffers sized"
 
 set leads [macro_leads]
