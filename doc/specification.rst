@@ -146,12 +146,12 @@ Frame format
 The sensor sends frames of ``H`` lines of ``W`` pixels. pix_in_fv is high over a frame and pix_in_lv over each line. For each pixel the sensor drives L with fv and lv after a rising edge of pix_in_clk and S after the following falling edge. A pixel is taken when lv is high with its large sample.
 
 * Legal geometry: ``W`` a multiple of 32 from 64 to 1280, ``H`` a multiple of 16 from 32 to 960. Every cell and tile then holds all four channels and whole pixel pairs.
-* The line period ``P`` (from one lv rise to the next) is at most 2047 pixel clocks. Horizontal blanking (lv low between lines) is at least 16 pixel clocks. Vertical blanking after the last line of a frame is at least 10 line periods, and at least one line period plus 20,200 core clocks (about 9,450 pixel clocks plus the line period at the rated clocks, section Blanking budgets).
+* The line period ``P`` (from one lv rise to the next) is at most 2047 pixel clocks. Horizontal blanking (lv low between lines) is at least 16 pixel clocks. Vertical blanking after the last line of a frame is at least 10 line periods. The next frame's first line starts at least 20,200 core clocks (about 9,450 pixel clocks at the rated clocks) after the end of the last frame's padding line, or after the fv fall of a frame with no line (section Blanking budgets).
 * The nominal timing is 1650 pixel clocks a line (1280 active) and 1000 lines a frame (960 active).
 
 pixel_capture passes exactly ``W`` pixels of each line into the core. A line shorter than ``W`` is completed with zero pixels right after lv falls, and pixels past ``W`` are dropped. Both set the interrupt cause ``line_error``. Lines past ``H`` in a frame are dropped and set ``line_error`` too. A line that starts before a short line's completion has ended is dropped with ``line_error``, and the output timing of the rest of that frame is free.
 
-A frame of ``H`` lines ends with its padding line, however long fv stays high. Lines that come before fv falls are dropped with ``line_error`` and leave the frame complete, and a new frame starts only at the next fv rise. A frame whose fv falls after fewer lines is cut short and sets ``short_frame``. A frame is complete when it had ``H`` lines of exactly ``W`` pixels.
+A frame of ``H`` lines ends with its padding line, however long fv stays high. Lines that come before fv falls are dropped with ``line_error`` and leave the frame complete, and a new frame starts only at the next fv rise. A frame starts at every fv rise after the last frame's fv fall. A rise that comes while the last frame's padding line or end-of-frame word is still being sent is held, and its frame starts right after that word. Only one rise is held, so every fv rise in that time belongs to the same frame. A frame whose fv falls after fewer lines is cut short and sets ``short_frame``. A frame is complete when it had ``H`` lines of exactly ``W`` pixels.
 
 Padding line
 ~~~~~~~~~~~~
@@ -261,7 +261,7 @@ A word arriving at a full FIFO is dropped and sets ``input_overflow``. This cann
 Pixel position
 ~~~~~~~~~~~~~~
 
-frame_control counts ``x`` (0 to ``W-1``) and the input row ``r`` (0 to ``H``, where ``H`` is the padding line, or the row after the last one received). Row ``r`` starts at a word with bit 24. Bit 25 starts a new frame at ``r = 0``. A frame runs on the configuration that is pending at its fv rise, and a handshake that lands after the fv rise applies from the next frame. The core sends every image field with the geometry that the pixel domain takes between frames, and loads the copy that the pixel domain has acknowledged once no frame is in the core, so the frame's first pixel already finds it. A new copy is sent only after the last one was loaded. A handshake that lands less than 4 pixel clocks before an fv rise may apply from that frame or the next. So may one that lands while the copy of an earlier handshake waits for the frame in progress, when the next fv rise follows that frame's padding line by less than 110 core clocks and 4 pixel clocks. Every field of one handshake applies to the same frame.
+frame_control counts ``x`` (0 to ``W-1``) and the input row ``r`` (0 to ``H``, where ``H`` is the padding line, or the row after the last one received). Row ``r`` starts at a word with bit 24. Bit 25 starts a new frame at ``r = 0``. A frame runs on the configuration that is pending at its fv rise, and a handshake that lands after the fv rise applies from the next frame. The core sends every image field with the geometry. The pixel domain takes that copy between frames or once the frame's fv has fallen, but never between an fv rise and the start of its frame, and the core loads the copy that the pixel domain has acknowledged once no frame is in the core, so the frame's first pixel already finds it. A new copy is sent only after the last one was loaded. A handshake that lands less than 4 pixel clocks before an fv rise may apply from that frame or the next. So may one that lands before the copy of an earlier handshake has been loaded, when the next fv rise comes before the end of the last frame's padding line or less than 110 core clocks and 4 pixel clocks after it. Every field of one handshake applies to the same frame.
 
 Black level
 ~~~~~~~~~~~
@@ -410,7 +410,7 @@ Blanking budgets
 
 Both builds start 96 core clocks after the end-of-frame word reaches the core, when the padding line has left tone mapping. The grid build is decided in the cycle before it starts and writes the default ratio that had landed before that cycle. A default that lands in that cycle or later is written by the next frame end's build. The grid build takes at most 153 knots x 4 channels x 32 core clocks plus a 512-clock CS clear, under 20,100 core clocks. The curve build takes at most 32 tiles x 200 core clocks, 6,400 core clocks, and runs beside it.
 
-The end-of-frame word leaves pixel_capture right after the padding line, which ends one line period after the end of the last line, and reaches the core within 3 pixel clocks. With the 96-clock drain the builds therefore end at most one line period and 20,200 core clocks after the last line, and the next frame's first line must not start earlier. At the rated clocks 20,200 core clocks are about 9,450 pixel clocks. The rule of 10 line periods covers this for lines of at least 1,050 pixel clocks, and ten nominal lines of 1650 pixel clocks leave 5,400 pixel clocks to spare. With the nominal 40 blanking lines the builds use under a seventh of the blanking. If a frame starts while a build or a memory clear still runs, frame_control takes no word from the input FIFO until it ends, and words that find the FIFO full are dropped with ``input_overflow``.
+The end-of-frame word leaves pixel_capture right after the padding line, or at the fv fall of a frame with no line, and reaches the core within 3 pixel clocks. With the 96-clock drain the builds and the clears after them therefore end at most 20,200 core clocks after the end of the padding line, or after the fv fall of a frame with no line, and the next frame's first line must not start earlier. For a frame of ``H`` lines the padding line ends one line period after the end of the last line, so the bound is one line period and 20,200 core clocks after the last line. A frame cut short starts its padding line at the later of ``P`` after its last line start and its fv fall, so a late fv fall moves the bound by the same time. At the rated clocks 20,200 core clocks are about 9,450 pixel clocks. The rule of 10 line periods covers this for lines of at least 1,050 pixel clocks, and ten nominal lines of 1650 pixel clocks leave 5,400 pixel clocks to spare. With the nominal 40 blanking lines the builds use under a seventh of the blanking. If a frame starts while a build or a memory clear still runs, frame_control takes no word from the input FIFO until it ends, and words that find the FIFO full are dropped with ``input_overflow``.
 
 Latency and the output FIFO
 ---------------------------
@@ -632,7 +632,7 @@ A reset of one domain must not clear state that the other, running domain reads,
 * ``core_link`` (core to pixel) rises when the core is out of reset, has initialized the memories and sees ``pix_link`` low. It falls at a core reset, or when the core sees ``pix_link`` fall.
 * ``pix_link`` (pixel to core) rises when the pixel domain is out of reset and sees ``core_link`` high. It falls at a pixel reset, or when the pixel domain sees ``core_link`` fall.
 * Each domain holds its sides of both FIFOs cleared while its own link is low.
-* The pixel domain starts a frame only at an fv rise while ``pix_link`` is high, and it holds pix_out_fv and pix_out_lv low while ``pix_link`` is low.
+* The pixel domain starts a frame only for an fv rise seen while ``pix_link`` is high, and it holds pix_out_fv and pix_out_lv low while ``pix_link`` is low.
 
 A reset of either domain therefore clears both sides of both FIFOs, each in its own clock, and streaming restarts at the first frame start after both links are up. A frame cut by either reset builds nothing, and its HIST and CS content is cleared before the next frame.
 
