@@ -7,8 +7,8 @@
  import math
  import os
  import sys
-@@ -244,6 +245,158 @@
-     return fm.pack_noise_table(entries)
+@@ -253,6 +254,158 @@
+     return period + width + blanking - rise
  
  
 +# BLACK-LEVEL OFFSETS
@@ -166,7 +166,7 @@
  # CASE
  
  class Case:
-@@ -273,9 +426,7 @@
+@@ -282,9 +435,7 @@
          self.snapshot_irq = 0
          self.snapshot_unknown = 0
          self.snapshot_offsets = 0
@@ -176,7 +176,7 @@
          self.measured_period = 1650
  
      def step(self, op, argument=0):
-@@ -285,9 +436,7 @@
+@@ -294,9 +445,7 @@
  
      def capture(self):
          value = fm.status_capture(self.holding, self.snapshot_irq, self.snapshot_offsets)
@@ -187,7 +187,7 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -301,7 +450,6 @@
+@@ -310,7 +459,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
          self.snapshot_offsets = loaded
@@ -195,7 +195,7 @@
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -377,7 +525,6 @@
+@@ -386,7 +534,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -419,6 +566,11 @@
+@@ -428,6 +575,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -531,7 +683,6 @@
+@@ -543,7 +695,6 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -223,7 +223,7 @@
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
                      m.pending = programmed
-@@ -556,7 +707,6 @@
+@@ -568,7 +719,6 @@
                  else:
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
@@ -231,7 +231,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -673,7 +823,6 @@
+@@ -696,7 +846,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -239,7 +239,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -684,7 +833,6 @@
+@@ -707,7 +856,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -247,7 +247,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -747,7 +895,7 @@
+@@ -770,7 +918,7 @@
  
  def workload():
      case = Case("workload")
@@ -256,7 +256,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -873,8 +1021,14 @@
+@@ -896,8 +1044,14 @@
  
  def grid():
      case = Case("grid")
@@ -272,7 +272,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -890,6 +1044,17 @@
+@@ -913,6 +1067,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -290,7 +290,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -1040,7 +1205,15 @@
+@@ -1120,7 +1285,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -236,3 +236,52 @@ The partition's survivors are still 6, 19 and 26 above. The chip's are 102 and 1
 Only grid, resets and soft_resets gained frames. The other runs differ by the load of the machine, which also made the sign-off command's figure read 15.5 s before and 21.0 s after at the chip.
 
 Not run: gate-level simulation of the new sections. The FR-4 placement and the held load both count on the 96-clock drain, so a change of the drain moves them out of their cycle while the run still passes, and the probe should be repeated after one. The frames of ``blanking`` that must send 0 count on builds that outlast their two output rows, 5.55 lines against about 4.8.
+
+Held fv rises
+-------------
+
+The documents now hold an fv rise that comes while the last frame's padding line or end-of-frame word is still being sent, and start its frame right after that word. No run placed an fv rise there before. Two cases now do, with 64x32 frames whose first line comes 20,200 core clocks after the end of the last frame's padding line, the shortest blanking that the specification allows.
+
+* ``cut`` moves the next frame's fv rise on lines of 80 pixel clocks from 2 clocks after the fv fall to 16 clocks after the padding line, in 39 positions. It takes every pixel clock near the fv fall, near the start of the padding line and near its end, and every fourth clock elsewhere. The fv fall comes with the last pixel or up to 2 clocks later. Every other frame gets a load of new image fields after its fv rise and ahead of its first line, so the frame that rises in its padding line must run on that load.
+* ``geometry`` places the rise at 10 positions on lines of 400 pixel clocks over the same span. Then a load lands in row 3 of a frame, and the next fv rises on the clock that ends the padding line or 1, 2 or 3 clocks after it.
+
+Every frame must be sent and match the model on the configuration that was pending at its fv rise, with its row count, line lengths and latency checked as in every run. The generator asserts that each frame after a load would come out differently on the fields before it. The next fv rises before the last output row of a frame has left, so the check that a frame's output is complete waits for the end of the next frame.
+
+On a scratch tree with pixel_capture as it was before the repair (514020e), both runs fail in the frozen and the ECO revision::
+
+    cut: ERROR at 4327320.205 ns, step 28: output of frame 12 did not end before frame 13 did
+    geometry: ERROR at 2787988.411 ns, step 15: output of frame 6 did not end before frame 7 did
+
+A lost frame leaves the frame after it unheld, so in these runs the old RTL fails at every other position. Pairs of frames run one at a time on the old RTL, from a scratch generator that is not kept in the repository, showed the whole pattern. With ``s`` the start of the last line, the frame was lost for every rise from 2 clocks after the fv fall through the clock that ends the padding line, s+144 on lines of 80 clocks and s+464 on lines of 400, and taken from one clock later on. With a load in the frame before, the first rise after that (s+145 and s+465) ran the frame on the configuration from before the load, and the frame was right from s+146 and s+466 on::
+
+    frame 2 pixel (4, 0): expected 000, got fff
+
+The same pairs pass on the current RTL in both revisions, and all 12 runs pass at both levels and in both ECO configurations.
+
+.. list-table:: Processor seconds of the changed runs at RTL, best of three on one core
+   :header-rows: 1
+
+   * - Run
+     - Frames before
+     - Frames after
+     - Before
+     - After
+   * - cut
+     - 11
+     - 51
+     - 1.03
+     - 3.85
+   * - geometry
+     - 5
+     - 24
+     - 0.48
+     - 3.02
+   * - all 12 runs
+     - 161
+     - 220
+     - 19.6
+     - 23.5
+
+The ECO revision's cut and geometry take 1.09 and 0.45 s before and 3.72 and 2.99 s after. The machine was shared with a layout run, so the unchanged runs moved by up to a fifth between repeats. The sign-off command's figure for the partition read 20.4 s before and 22.3 s after.
+
+Not run: gate-level simulation, coverage and mutants with the new sections, and a second fv rise inside one padding line, which the documents count as the same frame.

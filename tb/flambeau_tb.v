@@ -10,7 +10,6 @@ module flambeau_tb;
   localparam RESET_SETTLE = 1.0; // ns from the rst_n fall to outputs that must be low
   localparam FV_LEAD = 33; // fv rises when capture has registered row 1
   localparam LEAD = 8;
-  localparam TRAIL = 4;
   localparam INIT_CLOCKS = 1110;
   localparam MAX_STEPS = 512;
   localparam MAX_FRAMES = 64;
@@ -355,6 +354,7 @@ module flambeau_tb;
   integer planned_start_edge = 0;
   integer frames_sent = 0;
   reg frame_started = 1'b0;
+  reg early_rise = 1'b0;       // this frame's fv rose before the last frame's output ended
   reg abort_frame = 1'b0;
   reg monitor_ignore = 1'b0;
   integer in_row_edge [0:MAX_ROWS-1];
@@ -425,7 +425,7 @@ module flambeau_tb;
   function integer frame_lead;
     input [255:0] descriptor;
     begin
-      frame_lead = descriptor[202:192] == 0 ? LEAD : descriptor[202:192];
+      frame_lead = {descriptor[228:224], descriptor[202:192]} == 0 ? LEAD : {descriptor[228:224], descriptor[202:192]};
     end
   endfunction
 
@@ -501,6 +501,7 @@ module flambeau_tb;
     integer anomaly_row;
     integer anomaly_length;
     integer fv_hold;
+    integer trail;
     integer last_row;
     integer y;
     integer column;
@@ -517,6 +518,7 @@ module flambeau_tb;
       anomaly_row = d[83:74];
       anomaly_length = d[94:84];
       fv_hold = d[218:203];
+      trail = d[231:229];
       last_row = (lines < height ? lines : height) - 1;
       apply_pixel_period(d);
       current_frame = frame_index;
@@ -575,7 +577,7 @@ module flambeau_tb;
             line_core_clocks = line_core_clocks + core_edge - line_start_core;
             line_intervals = line_intervals + width - 1;
           end
-          if ((y == lines - 1 && column == length + TRAIL) || (abort_frame && column >= length)) begin
+          if ((y == lines - 1 && column == length + trail) || (abort_frame && column >= length)) begin
             if (!abort_frame)
               repeat (fv_hold)
                 @(posedge pix_in_clk);
@@ -629,16 +631,18 @@ module flambeau_tb;
           report;
         end
         end_timing = 1'b0;
-        // The next frame starts at a held load, ahead of this frame's last output line
-        if (d[95] && d[96] && !frame_done[frame_index] && !d[221]) begin
+        // The next frame may start at a held load, or its fv may rise before
+        // this frame's output ends
+        if (d[95] && d[96] && !frame_done[frame_index] && !d[221] && !d[223]) begin
           $sformat(message, "output of frame %0d is incomplete (%0d rows, %0d pixels of the last row)", frame_index, out_row, out_column);
           report;
         end
-        if (d[222] && !frame_done[frame_index - 1]) begin
+        if ((d[222] || early_rise) && !frame_done[frame_index - 1]) begin
           $sformat(message, "output of frame %0d did not end before frame %0d did", frame_index - 1, frame_index);
           report;
         end
       end
+      early_rise = !abort_frame && d[95] && d[96] && d[223];
       frame_started = 1'b0;
       frame_index = frame_index + 1;
       frames_sent = frames_sent + 1;

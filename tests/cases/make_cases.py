@@ -21,6 +21,7 @@ CURVE_BUILD_CLOCKS = 6400
 CLEAR_CLOCKS = 1600
 RESET_NS = 400
 TWICE_CORE = 1               # pixel period code: exactly two core periods
+SHORTEST_BLANKING_CLOCKS = 20200  # end of a padding line to the next first line
 
 # Load edges after the launch of a frame's first pixel. The core starts the
 # frame about four pixel clocks after that edge, so steps of 2.5 ns across two
@@ -244,6 +245,14 @@ def noise_table(entries):
     return fm.pack_noise_table(entries)
 
 
+def held_lead(period, width, rise):
+    """Lead of a frame whose fv rises rise pixel clocks after the last line
+    start of the frame before, so that its first line comes at the shortest
+    blanking after that frame's padding line."""
+    blanking = math.ceil(SHORTEST_BLANKING_CLOCKS * CORE_PERIOD_NS / PIX_PERIOD_NS)
+    return period + width + blanking - rise
+
+
 # CASE
 
 class Case:
@@ -333,9 +342,9 @@ class Case:
         self.add_ring(fields, **options)
         self.step(STEP_RING, 1 if first else 0)
 
-    def ring_fork(self, fields, first=False):
+    def ring_fork(self, fields, first=False, readback=True):
         """Access that lands during the frame that follows."""
-        self.add_ring(fields, handshake=False)
+        self.add_ring(fields, handshake=False, readback=readback)
         self.deferred = fields
         self.step(STEP_RING_FORK, 1 if first else 0)
 
@@ -430,8 +439,11 @@ class Case:
 
     def frame(self, scene, seed, period, lines=None, anomaly=None, accepted=True, checked=True,
               blank_lines=None, pixel_period=None, first=False, event=None, ring=None, window=False,
-              timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None, closing=None, starved=False):
+              timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None, closing=None, starved=False,
+              trail=TRAIL, rise=None):
         m = self.model
+        # The bench starts its build and frame end timers after lv falls and before fv does
+        assert trail > 0 or not (timed or grid_timed or end_timed)
         enabled_before = m.irq_pending & m.irq_mask
         # The lead and follow accesses of a frame with a held load have no
         # readback, so that the held word is shifted in before the frame ends
@@ -608,7 +620,12 @@ class Case:
         last_length = width
         if anomaly and anomaly[0] == driven - 1:
             last_length = anomaly[1]
-        blank = (1 + blank_lines) * period - (last_length + TRAIL + fv_hold) - LEAD
+        if rise is None:
+            blank = (1 + blank_lines) * period - (last_length + trail + fv_hold) - LEAD
+        else:
+            # The next fv rises this many pixel clocks after the last line start
+            assert accepted and (event is None or landing)
+            blank = rise - (last_length + trail + fv_hold)
 
         check, level = self.irq_expectation() if accepted and not cut and closing is None else (0, 0)
         descriptor = width
@@ -640,12 +657,18 @@ class Case:
         descriptor |= period_code << 152
         descriptor |= latency_period << 168
         descriptor |= output_rows << 179
-        descriptor |= (0 if lead == LEAD else lead) << 192
+        lead_code = 0 if lead == LEAD else lead
+        assert lead_code < 1 << 16
+        descriptor |= (lead_code & 0x7FF) << 192
         descriptor |= fv_hold << 203
         descriptor |= (1 if end_timed else 0) << 219
         descriptor |= (1 if follow is not None else 0) << 220
         descriptor |= (1 if closing is not None else 0) << 221
         descriptor |= (1 if either else 0) << 222
+        descriptor |= (1 if rise is not None else 0) << 223
+        descriptor |= (lead_code >> 11) << 224
+        assert 0 <= trail < 8
+        descriptor |= trail << 229
         self.frames.append(descriptor)
 
         if event is not None:
@@ -956,6 +979,32 @@ def geometry():
     flat = noise_table([0] * 16 + [300] * 16)
     case.ring(config(320, 32, est_enable=0, noise_table=flat, motion_threshold=4000))
     case.frame(3, 5, 336)
+
+    # Held fv rises on lines of 400 pixel clocks
+    still = config(64, 32, irq_mask=0x00)
+    case.ring(still)
+    lead = LEAD
+    seed = 6
+    for index, rise in enumerate((66, 79, 200, 399, 432, 463, 464, 465, 467, 480)):
+        case.frame(0, seed, 400, lead=lead, trail=min(index % 3, rise - 66), rise=rise)
+        lead = held_lead(400, 64, rise)
+        seed += 1
+    case.frame(0, seed, 400, lead=lead)
+    seed += 1
+
+    # A load in row 3 applies from the next frame, whose fv rises on the edge
+    # that ends the padding line or up to 3 clocks after it
+    moved = dict(still, noise_table=noise_table([(k * 53 + 31) % 300 for k in range(32)]), motion_threshold=1100,
+                 l_sat=3300, clip_limit=28, black_level_offset=channel_offsets(30, 22, 14, 6))
+    fields = still
+    for after in range(4):
+        earlier = fields
+        fields = moved if earlier is still else still
+        rise = 400 + 64 + after
+        case.frame(0, seed, 400, event=("early", 3, LEAD + 20, 0), ring=fields, rise=rise)
+        check_fields_show(case.model, case.rows(0, seed + 1, 64, 32, 32, None), earlier)
+        case.frame(0, seed + 1, 400, lead=held_lead(400, 64, rise))
+        seed += 2
     return case
 
 
@@ -986,6 +1035,37 @@ def cut():
     case.frame(3, 12, 200)
     case.ring(dict(late_fall, irq_clear=0))
     case.ring(dict(late_fall, irq_clear=0))
+
+    # Held fv rises on lines of 80 pixel clocks
+    # The next frame's fv rises from 2 clocks after the fv fall to 16 clocks
+    # after the padding line, at every pixel clock near the fv fall and the
+    # start and end of the padding line and at every fourth one elsewhere. Its
+    # first line comes at the shortest blanking. Every other frame gets a load
+    # ahead of its first line, and the frame after it must run on that load.
+    # These loads read no status back, because the model raises the grid swap
+    # before they land.
+    case.reset()
+    still = config(64, 32, irq_mask=0x00)
+    moved = dict(still, noise_table=noise_table([(k * 29 + 17) % 280 for k in range(32)]), motion_threshold=700,
+                 l_sat=3500, clip_limit=20, black_level_offset=channel_offsets(10, 18, 26, 34))
+    case.ring(still, first=True)
+    fields = still
+    lead = LEAD
+    seed = 20
+    rises = set(range(66, 71)) | set(range(78, 83)) | set(range(140, 151)) | set(range(66, 161, 4)) | {160}
+    for index, rise in enumerate(sorted(rises)):
+        loading = index % 2 == 1
+        if loading:
+            earlier = fields
+            fields = moved if earlier is still else still
+            case.ring_fork(fields, readback=False)
+        case.frame(0, seed, 80, first=index == 0, lead=lead, trail=min(index % 3, rise - 66), rise=rise)
+        if loading:
+            case.ring_join()
+            check_fields_show(case.model, case.rows(0, seed + 1, 64, 32, 32, None), earlier)
+        lead = held_lead(80, 64, rise)
+        seed += 1
+    case.frame(0, seed, 80, lead=lead)
     return case
 
 
