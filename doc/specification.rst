@@ -151,7 +151,7 @@ The sensor sends frames of ``H`` lines of ``W`` pixels. pix_in_fv is high over a
 
 pixel_capture passes exactly ``W`` pixels of each line into the core. A line shorter than ``W`` is completed with zero pixels right after lv falls, and pixels past ``W`` are dropped. Both set the interrupt cause ``line_error``. Lines past ``H`` in a frame are dropped and set ``line_error`` too. A line that starts before a short line's completion has ended is dropped with ``line_error``, and the output timing of the rest of that frame is free.
 
-A frame of ``H`` lines ends with its padding line, however long fv stays high. Lines that come before fv falls are dropped with ``line_error`` and leave the frame complete, and a new frame starts only at the next fv rise. A frame starts at every fv rise after the last frame's fv fall. A rise that comes while the last frame's padding line or end-of-frame word is still being sent is held, and its frame starts right after that word. Only one rise is held, so every fv rise in that time belongs to the same frame. A frame whose fv falls after fewer lines is cut short and sets ``short_frame``. A frame is complete when it had ``H`` lines of exactly ``W`` pixels.
+A frame of ``H`` lines ends with its padding line, however long fv stays high. Lines that come before fv falls are dropped with ``line_error`` and leave the frame complete, and a new frame starts only at the next fv rise. A frame starts at every fv rise after the last frame's fv fall. A rise that comes while the last frame's padding line or end-of-frame word is still being sent is held, and its frame is taken right after that word. Only one rise is held, so every fv rise in that time belongs to the same frame. A frame whose fv falls after fewer lines is cut short and sets ``short_frame``. A frame is complete when it had ``H`` lines of exactly ``W`` pixels.
 
 Padding line
 ~~~~~~~~~~~~

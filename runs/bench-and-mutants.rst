@@ -1,7 +1,7 @@
 Bench and mutants at RTL
 ========================
 
-The bench's 11 runs pass on the RTL in about 10 s of simulation. Coverage passes its 90% bars on lines and branches. The mutant check draws 30 mutants over all modules and 20 in control logic.
+The bench's 12 runs pass on the RTL in 22 to 27 s of simulation at each level. Coverage passes its 90% bars on lines and branches. The mutant check draws 30 mutants over all modules and 20 in control logic.
 
 Baseline read through Yosys
 ---------------------------
