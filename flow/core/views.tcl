@@ -101,6 +101,34 @@ if { $view_mode == "func" } {
   puts "pix_out_clk arc from pix_in_clk: rise [dict get $tables cell_rise] ns"
 }
 
+# TRANSITIONS WITHOUT A PATH
+# Where the model writer finds no path for one output transition of an arc, it
+# writes that table as INF. The test-mode view of the record build of f41388a
+# had it for pix_out_clk rising from the falling edge of core_clk, which no
+# path does, and the chip read a worst setup slack of -inf from it. Such a
+# table is dropped with its transition table, and an arc left with neither
+# transition is dropped as a whole.
+proc drop_unreached { text view_file } {
+  foreach {delay transition} {cell_rise rise_transition cell_fall fall_transition} {
+    if { ![regexp -nocase "$delay\\(\[^)\]*\\)\\s*\\x7b\[^\\x7d\]*values\\(\"inf" $text] } {
+      continue
+    }
+    foreach table [list $delay $transition] {
+      regsub "\\n\\s*$table\\(\[^)\]*\\)\\s*\\x7b\[^\\x7d\]*\\x7d" $text {} text
+    }
+    regexp {related_pin : "([^"]*)"} $text - related_pin
+    regexp {timing_type : ([^;]*);} $text - timing_type
+    puts "[file tail $view_file]: $delay from $related_pin ($timing_type) has no path and is dropped"
+  }
+  if { [regexp -nocase {values\("[^"]*\minf\M} $text] } {
+    error "an INF table is left in $view_file"
+  }
+  if { ![regexp {cell_(rise|fall)\(} $text] && [regexp {timing_type : (rising_edge|falling_edge|combinational);} $text] } {
+    return ""
+  }
+  return $text
+}
+
 # ARC ORDER
 # The model writer lists a pin's timing groups in an order that changes from
 # run to run on one layout. They are sorted by related pin, timing type and
@@ -124,13 +152,16 @@ foreach line $lines {
   lappend arc $line
   incr depth [expr { [regexp -all {\{} $line] - [regexp -all {\}} $line] }]
   if { $depth == 0 } {
-    set text [join $arc "\n"]
+    set text [drop_unreached [join $arc "\n"] $view_file]
+    set arc {}
+    if { $text == "" } {
+      continue
+    }
     set related_pin {}
     set timing_type {}
     regexp {related_pin : "([^"]*)"} $text - related_pin
     regexp {timing_type : ([^;]*);} $text - timing_type
     lappend arcs [list $related_pin $timing_type $text]
-    set arc {}
   }
 }
 if { $depth != 0 } {
