@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. Five faults found by driving the pins of both revisions against the documents are F1 to F5, and three found the same way on the repaired design are F6 to F8, and a review of their repair by one reviewer who had no part in it, with the requirements, the documents and the change, added FR-1 to FR-4. Flat timing of the repaired design's record build showed the pixel input budgets too short for the routes as built (FT-1), and a review of their repair by one reviewer who had no part in it, with the requirements, the specification, the constraints and that build's layout, added FT-2 to FT-5. For F1 to F7 and FR-1 to FR-4 the last column names the bench run that covers the case, which fails on the design before the repair and passes after it, and the record build of the repaired design (run "one configuration a frame"). The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. Five faults found by driving the pins of both revisions against the documents are F1 to F5, and three found the same way on the repaired design are F6 to F8, and a review of their repair by one reviewer who had no part in it, with the requirements, the documents and the change, added FR-1 to FR-4. Flat timing of the repaired design's record build showed the pixel input budgets too short for the routes as built (FT-1), and a review of their repair by one reviewer who had no part in it, with the requirements, the specification, the constraints and that build's layout, added FT-2 to FT-5. For F1 to F7 and FR-1 to FR-4 the last column names the bench run that covers the case, which fails on the design before the repair and passes after it, and the record builds of the repaired design (runs "one configuration a frame" and "held fv rise, output register drive and core tree trim"). The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A default that lands in the cycle that decides a build was written by that build and stayed pending for the next, or missed a build stated to write it.
      - minor
      - The default is taken in the deciding cycle, with the decision, and one that lands in that cycle counts for the next build.
-     - bench run ``grid``: while one default is pending, a second lands one core clock before the deciding cycle, in it and one clock after it, and the two frames after each must match the model. It fails on RTL that takes the default one cycle earlier or later. The run also covers defaults that land before a build and during one. These sections ran at RTL only
+     - bench run ``grid``: while one default is pending, a second lands one core clock before the deciding cycle, in it and one clock after it, and the two frames after each must match the model. It fails on RTL that takes the default one cycle earlier or later. The run also covers defaults that land before a build and during one. These sections ran in gate simulation first in the record build of commit f41388a
    * - FT-1
      - Flat timing of the record build of commit 203bca0 read pix_in_data[0] 0.61 ns later than the partition's timing and missed setup by 0.015 ns. The pixel input pads drive up to 1.8 mm of route to the north channel, three times the allowance of the budgets, and the buf_2 model of the clock pad moved the capturing edge a second time.
      - serious
@@ -246,12 +246,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A frame whose fv rose while the last frame's padding line or end-of-frame word was still being sent was never taken, since pixel_capture took a frame only at an fv edge seen with no frame in progress. On lines of 80 pixel clocks every rise from 2 clocks after the fv fall through the clock that ends the padding line lost the frame.
      - serious
      - The rise is held and the frame is taken right after the end-of-frame word. One rise is held, so every rise in that time belongs to the same frame.
-     - bench runs ``cut`` (the next fv rise at 39 positions from 2 clocks after the fv fall to 16 clocks after the padding line) and ``geometry`` (10 positions on lines of 400 pixel clocks). These sections ran at RTL only
+     - bench runs ``cut`` (the next fv rise at 39 positions from 2 clocks after the fv fall to 16 clocks after the padding line) and ``geometry`` (10 positions on lines of 400 pixel clocks), at RTL and in gate simulation in the record build of commit f41388a
    * - F7
      - A copy of the configuration that waited for the last frame was taken only after a frame whose fv rose on the first clock after the padding line, so that frame ran on the configuration from before the load.
      - serious
      - The pixel domain takes the copy once the frame's fv has fallen, and never between an fv rise and the start of its frame. The second window of a handshake during a frame covers an fv rise before the end of the padding line.
-     - bench run ``geometry``: a load in row 3 of a frame and the next fv rise on the clock that ends the padding line or 1 to 3 clocks after it. This section ran at RTL only
+     - bench run ``geometry``: a load in row 3 of a frame and the next fv rise on the clock that ends the padding line or 1 to 3 clocks after it, at RTL and in gate simulation in the record build of commit f41388a
    * - F8
      - The shortest vertical blanking was counted from the last line, which is too early after a frame cut short whose fv falls late, or after a frame with no line, since the drain and the clears start after its end-of-frame word. The next frame's first pixels came out 0.
      - minor

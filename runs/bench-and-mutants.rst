@@ -235,7 +235,7 @@ The partition's survivors are still 6, 19 and 26 above. The chip's are 102 and 1
 
 Only grid, resets and soft_resets gained frames. The other runs differ by the load of the machine, which also made the sign-off command's figure read 15.5 s before and 21.0 s after at the chip.
 
-Not run: gate-level simulation of the new sections. The FR-4 placement and the held load both count on the 96-clock drain, so a change of the drain moves them out of their cycle while the run still passes, and the probe should be repeated after one. The frames of ``blanking`` that must send 0 count on builds that outlast their two output rows, 5.55 lines against about 4.8.
+Not run when the sections were written: gate-level simulation of the new sections, which the record build of commit ``f41388a`` ran. The FR-4 placement and the held load both count on the 96-clock drain, so a change of the drain moves them out of their cycle while the run still passes, and the probe should be repeated after one. The frames of ``blanking`` that must send 0 count on builds that outlast their two output rows, 5.55 lines against about 4.8.
 
 Held fv rises
 -------------
@@ -284,4 +284,14 @@ The same pairs pass on the current RTL in both revisions, and all 12 runs pass a
 
 The ECO revision's cut and geometry take 1.09 and 0.45 s before and 3.72 and 2.99 s after. The machine was shared with a layout run, so the unchanged runs moved by up to a fifth between repeats. The sign-off command's figure for the partition read 20.4 s before and 22.3 s after.
 
-Not run: gate-level simulation, coverage and mutants with the new sections, and a second fv rise inside one padding line, which the documents count as the same frame.
+Not run when the sections were written: gate-level simulation, coverage and mutants with them. The record build of commit ``f41388a`` then ran them in gate simulation on the synthesized and final netlists, with coverage and mutants (``runs/tree-trim.rst``). No run places a second fv rise inside one padding line, which the documents count as the same frame.
+
+Chip draw after the held fv rise
+--------------------------------
+
+The RTL change of the held fv rise renumbered the chip's draw. In the record build of commit ``f41388a`` it caught 30 of 30 and 17 of 20 in control logic, with one set aside (96, ``window_valid`` stuck at 1 in the logic of ``blend_weight``). Survivors 101 and 103 are the earlier 102 and 104. Survivor 90 is new::
+
+    90  control  rtl/pixel_capture.v:254: u_core.u_pixel_capture.accept_frame stuck at 1 as the
+                 condition of 'if (accept_frame) begin', in the logic of u_core.u_pixel_capture.frame_height
+
+It loads ``frame_height`` from the geometry copy in every cycle. The copy is now taken once a frame's fv has fallen, so a load that changes ``H`` and is taken during a complete frame's padding line would make that frame's completeness compare its line count with the new height. No run lands such a load yet, so the survivor has no test.
