@@ -226,5 +226,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (all four levels)
      - 43,215 (frozen), 43,390 (ECO)
      - pixel-input-budgets.rst
+   * - held fv rise, output register drive and core tree trim
+     - f41388a
+     - both partitions and both chips to GDS; ``signoff run --record``: SIGNOFF PASS at all four levels (frozen chip on its second run, after the views fix); flat timing of the frozen chip passes under both Liberty revisions; tree skew 0.212 ns
+     - +0.409 (partition), +1.077 (chip, pixel input), +0.658 (flat)
+     - 0.00
+     - +0.066 (fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (all four levels)
+     - 42,846 (frozen), 43,020 (ECO)
+     - tree-trim.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.
