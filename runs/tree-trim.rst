@@ -109,7 +109,7 @@ Own scripts on the frozen levels: scan shift through 12 chains in 1,177 cycles, 
     PASS func slow setup: WNS +0.658 ns, TNS 0.000 ns, worst at u_core/u_tone_map/u_tc1/u_macro/A_DIN[22]
     PASS func fast hold: WNS +0.066 ns, TNS 0.000 ns, worst at u_core/u_line_buffer/u_lb0/u_macro/A_DIN[40]
 
-and with the kit's Liberty +0.294 ns and +0.046 ns. On the ECO levels the same scripts passed, with electromigration at most 0.219 of the limit and tree skew 0.213 ns. Flat timing of the ECO chip was still running when this record was written and is not recorded here.
+and with the kit's Liberty +0.294 ns and +0.046 ns. On the ECO levels the same scripts passed, with electromigration at most 0.219 of the limit and tree skew 0.213 ns. Flat timing of the ECO chip passed in every mode and corner, +0.660 ns setup and +0.067 ns hold, and +0.295 ns and +0.046 ns with the kit's Liberty. The ECO branch started by hand ended with status 0.
 
 The chip's mutant draw caught 30 of 30 and 17 of 20 in control logic, with one set aside by the command. The RTL change renumbered the draw. Survivors 101 and 103 are the earlier 102 and 104, shown equivalent in ``runs/bench-and-mutants.rst``. Survivor 90 is new: ``accept_frame`` stuck at 1 where pixel_capture loads ``frame_height``, so the height is taken from the copy in every cycle. Since the copy may now be taken once a frame's fv has fallen, a load that changes ``H`` and lands during a frame's padding line could show it in that frame's completeness, and no run does that yet.
 

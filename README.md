@@ -6,7 +6,7 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 The frozen design is the partition and chip that `make` builds from this repository, and the production revision subtracts a per-channel black-level offset from the small-pixel sample as an ECO on the frozen routed database (`make eco`), with sign-off configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. The picture shows the repaired design's partition, drawn from the final database of the record build of commit `f41388a`.
 
-**The repaired design is recorded, not yet released.** Seven faults were found at the pins of release 1.1 (`doc/design_review.rst`, F1 to F7), and the RTL, the test-mode constraints and the scan step are repaired, with a bench test for each. One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `f41388a` built all four levels from an empty folder (`runs/tree-trim.rst`). It carries the repair of F6 and F7 (an fv rise during the last frame's padding line), the drive round that now sizes the output registers, and a core tree trim on the routed wires, and it closes the two misses of the build of `de93edc`: the partitions' electrical check passes, and the core tree reads 0.212 ns of skew against 0.30 ns. Every level gives SIGNOFF PASS under `--record`: flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, and the own scripts pass on the frozen levels and on the ECO levels (flat timing of the ECO chip aside, below). Three runs of that build were restarted by hand (`runs/tree-trim.rst`). The figures below come from that build, with the clone moved to commit `21067e7` (bench, cases, documents and the pending list only) before its sign-off runs, and to commit `b285978` for the chips' runs after the partition's views were written again. Later commits change documents, run records and `runs/signoff.csv` only.
+**The repaired design is recorded, not yet released.** Seven faults were found at the pins of release 1.1 (`doc/design_review.rst`, F1 to F7), and the RTL, the test-mode constraints and the scan step are repaired, with a bench test for each. One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit `f41388a` built all four levels from an empty folder (`runs/tree-trim.rst`). It carries the repair of F6 and F7 (an fv rise during the last frame's padding line), the drive round that now sizes the output registers, and a core tree trim on the routed wires, and it closes the two misses of the build of `de93edc`: the partitions' electrical check passes, and the core tree reads 0.212 ns of skew against 0.30 ns. Every level gives SIGNOFF PASS under `--record`: flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, and the own scripts pass on the frozen levels and on the ECO levels. Three runs of that build were restarted by hand (`runs/tree-trim.rst`). The figures below come from that build, with the clone moved to commit `21067e7` (bench, cases, documents and the pending list only) before its sign-off runs, and to commit `b285978` for the chips' runs after the partition's views were written again. Later commits change documents, run records and `runs/signoff.csv` only.
 
 **Release 1.1 is signed off, but with faults.** One `make signoff` in a fresh clone of commit `0b15409` gave SIGNOFF PASS under `--release` at all four levels (`runs/release-1.1.rst`), and its figures stay in that record. Its RTL has the faults F1 to F7, so its layout is not the one to hand over.
 
@@ -26,7 +26,7 @@ Every figure comes from the record build of commit `f41388a` (`runs/tree-trim.rs
 | Pixel outputs | 8.0 ns setup, -1.5 ns hold against pix_out_clk into 10 pF | met, worst setup +2.055 ns (pix_out_data[10], slow), hold +1.036 ns (pix_out_fv, fast) | met, setup +2.053 ns, hold +1.036 ns | `signoff` slack, chip, func |
 | Pixel inputs | 4.5 ns max and 1.0 ns min after each edge | met, worst setup +1.077 ns (pix_in_data[2], slow); worst hold of any input +0.590 ns (ring_in, fast) | met, setup +1.077 ns (pix_in_data[2]), hold +0.586 ns (ring_in) | `signoff` slack, chip, func |
 | Chip test modes | 40 ns test clock, tester budgets of 1.0 to 10.0 ns in and 0.0 to 10.0 ns out | met, worst output setup +1.552 ns (pix_out_clk, slow), input setup +5.338 ns (pix_in_fv, slow), input hold +1.118 ns (scan_en, fast) | met, output setup +1.550 ns, input setup +5.339 ns, scan_en hold +1.118 ns | `signoff` slack, chip, shift and capture |
-| Flat timing of both levels | every mode and corner | met, worst setup +0.658 ns (func slow, TC1's A_DIN[22]), hold +0.066 ns (fast); with the kit's Liberty 0.1.4 +0.294 ns and +0.046 ns | running when this was written; not recorded | `make check-flat-timing` |
+| Flat timing of both levels | every mode and corner | met, worst setup +0.658 ns (func slow, TC1's A_DIN[22]), hold +0.066 ns (fast); with the kit's Liberty 0.1.4 +0.294 ns and +0.046 ns | met, setup +0.660 ns (func slow), hold +0.067 ns (fast); with the kit's Liberty +0.295 ns and +0.046 ns | `make check-flat-timing` |
 | Latency, input pixel to output pixel | at most 1,690 pixel clocks, identical every frame | 1,686, spread 0 | 1,686, spread 0, with offsets programmed | bench `workload`, 3 frames |
 | Core clocks per pixel | at most 2.0 | 2.000 | 2.000 | bench `throughput` |
 | Grid build in blanking | within 40 input lines after the frame's last line | 5.55 lines | 5.55 lines | bench `blanking`, from cause grid_swap on irq |
@@ -63,7 +63,6 @@ Closed:
 
 Open:
 - Chip mutant 90 (`accept_frame` stuck at 1 in the logic of `frame_height`) survives: no run lands a load that changes `H` during a complete frame's padding line (`runs/bench-and-mutants.rst`).
-- Flat timing of the ECO chip on this build: it was still running when these figures were written, so it is not recorded.
 - Release 1.2: a `make signoff` under `--release` from a clean clone, its record and the hand-off of that run.
 - A spare pool where a later metal-only change would need it (below).
 
