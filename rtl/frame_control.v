@@ -183,12 +183,14 @@ module frame_control (
 
     // Width and height cross as data held stable between toggles of the
     // request; they are sent again whenever the pixel domain links up. The
-    // pixel domain takes a copy only between frames and latches it at the fv
-    // rise, so every other image field is sent with it and stays in this
-    // domain. The acknowledged copy becomes the configuration once no frame
-    // is in the pipeline, which is always ahead of the first word of the
-    // frame that uses it. A new copy is sent only after the last one was
-    // loaded, so a frame never sees fields of two loads.
+    // pixel domain takes a copy between frames or from the cycle in which it
+    // sees the frame's fv fall, never between an fv rise and the start of its
+    // frame, and a frame starts on the last copy taken. Every other image
+    // field is sent with the geometry and stays in this domain. The
+    // acknowledged copy becomes the configuration once no frame is in the
+    // pipeline, which is always ahead of the first word of the frame that
+    // uses it. A new copy is sent only after the last one was loaded, so a
+    // frame never sees fields of two loads.
     sync_bit u_geometry_acknowledge_sync (
         .clk(clk),
         .rst_n(rst_n),

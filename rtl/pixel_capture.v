@@ -160,12 +160,13 @@ module pixel_capture (
         .data_out(geometry_request_sync)
     );
 
-    // A new geometry is taken between frames or once the frame's fv has
-    // fallen, and never between an fv rise and the start of its frame. The
-    // core loads an acknowledged copy only after the frame in progress, so it
-    // always knows the geometry of the frame it receives.
+    // A new geometry is taken between frames or from the cycle in which the
+    // frame's fv fall is seen, however short fv stays low, and never between
+    // an fv rise and the start of its frame. The core loads an acknowledged
+    // copy only after the frame in progress, so it always knows the geometry
+    // of the frame it receives.
     assign geometry_due = geometry_request_sync != geometry_acknowledge;
-    assign geometry_copy = geometry_due & ~accept_frame & (~frame_active | (fv_fell & ~fv_rise & ~frame_waiting));
+    assign geometry_copy = geometry_due & ~accept_frame & (~frame_active | ((fv_low | fv_fell) & ~fv_rise & ~frame_waiting));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
