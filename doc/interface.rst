@@ -24,7 +24,7 @@ The sensor drives pix_in_data, pix_in_fv and pix_in_lv within 1.0 to 4.5 ns afte
 * A pixel is taken when lv is high with its large sample. fv and lv must not change at the falling edge.
 * Lines carry ``W`` pixels and frames ``H`` lines (specification, Frame format). Horizontal blanking is at least 16 pixel clocks. Vertical blanking after the last line of a frame is at least 10 line periods. The next frame's first line starts at least 20,200 core clocks (about 9,450 pixel clocks at the rated clocks) after the end of the last frame's padding line (specification, Padding line), or after the fv fall of a frame with no line.
 * pix_in_clk may stop only between frames, after pix_out_fv has fallen and before the next fv rise.
-* A frame starts at an fv rise. An fv rise that comes while the last frame's padding line or end-of-frame word is still being sent is held, and its frame is taken right after that word. Only one rise is held, so every fv rise in that time belongs to the same frame. The first frame taken after reset is the first whose fv rises after both domains are linked. A frame whose fv rose earlier is ignored as a whole.
+* A frame starts at an fv rise, and fv may stay low for as little as one pixel clock between two frames. An fv rise that comes while the last frame's padding line or end-of-frame word is still being sent is held, and its frame is taken right after that word. Only one rise is held, so every fv rise in that time belongs to the same frame. The first frame taken after reset is the first whose fv rises after both domains are linked. A frame whose fv rose earlier is ignored as a whole.
 * A line shorter than ``W`` is completed with zero pixels, a longer one is cut, and lines past ``H`` are dropped. Each sets interrupt cause 4 (line_error). A line that starts before a short line's completion has ended is dropped with line_error, and the output timing of the rest of that frame is free.
 * A frame of ``H`` lines ends with its padding line, however long fv stays high. Lines that come before fv falls are dropped with line_error and leave the frame complete.
 * A frame whose fv falls after fewer than ``H`` lines is cut short: its rows are sent, its last row repeated below itself, no grid or curves are built from it, and cause 3 (short_frame) is set. A frame with no line is cut short and sends no row.

@@ -261,7 +261,7 @@ A word arriving at a full FIFO is dropped and sets ``input_overflow``. This cann
 Pixel position
 ~~~~~~~~~~~~~~
 
-frame_control counts ``x`` (0 to ``W-1``) and the input row ``r`` (0 to ``H``, where ``H`` is the padding line, or the row after the last one received). Row ``r`` starts at a word with bit 24. Bit 25 starts a new frame at ``r = 0``. A frame runs on the configuration that is pending at its fv rise, and a handshake that lands after the fv rise applies from the next frame. The core sends every image field with the geometry. The pixel domain takes that copy between frames or once the frame's fv has fallen, but never between an fv rise and the start of its frame, and the core loads the copy that the pixel domain has acknowledged once no frame is in the core, so the frame's first pixel already finds it. A new copy is sent only after the last one was loaded. A handshake that lands less than 4 pixel clocks before an fv rise may apply from that frame or the next. So may one that lands before the copy of an earlier handshake has been loaded, when the next fv rise comes before the end of the last frame's padding line or less than 110 core clocks and 4 pixel clocks after it. Every field of one handshake applies to the same frame.
+frame_control counts ``x`` (0 to ``W-1``) and the input row ``r`` (0 to ``H``, where ``H`` is the padding line, or the row after the last one received). Row ``r`` starts at a word with bit 24. Bit 25 starts a new frame at ``r = 0``. A frame runs on the configuration that is pending at its fv rise, and a handshake that lands after the fv rise applies from the next frame. The core sends every image field with the geometry. The pixel domain takes that copy between frames or from the clock in which it sees the frame's fv fall, however briefly fv stays low, but never between an fv rise and the start of its frame, and the core loads the copy that the pixel domain has acknowledged once no frame is in the core, so the frame's first pixel already finds it. A new copy is sent only after the last one was loaded. A handshake that lands less than 4 pixel clocks before an fv rise may apply from that frame or the next. So may one that lands before the copy of an earlier handshake has been loaded, when the next fv rise comes before the end of the last frame's padding line or less than 110 core clocks and 4 pixel clocks after it. Every field of one handshake applies to the same frame.
 
 Black level
 ~~~~~~~~~~~
