@@ -7,8 +7,8 @@
  import math
  import os
  import sys
-@@ -253,6 +254,158 @@
-     return period + width + blanking - rise
+@@ -278,6 +279,158 @@
+     assert skipped.run_frame(*following) != reference.run_frame(*following)
  
  
 +# BLACK-LEVEL OFFSETS
@@ -166,7 +166,7 @@
  # CASE
  
  class Case:
-@@ -282,9 +435,7 @@
+@@ -307,9 +460,7 @@
          self.snapshot_irq = 0
          self.snapshot_unknown = 0
          self.snapshot_offsets = 0
@@ -176,7 +176,7 @@
          self.measured_period = 1650
  
      def step(self, op, argument=0):
-@@ -294,9 +445,7 @@
+@@ -319,9 +470,7 @@
  
      def capture(self):
          value = fm.status_capture(self.holding, self.snapshot_irq, self.snapshot_offsets)
@@ -187,7 +187,7 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -310,7 +459,6 @@
+@@ -335,7 +484,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
          self.snapshot_offsets = loaded
@@ -195,7 +195,7 @@
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -386,7 +534,6 @@
+@@ -411,7 +559,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -428,6 +575,11 @@
+@@ -453,6 +600,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -543,7 +695,6 @@
+@@ -568,7 +720,6 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -223,7 +223,7 @@
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
                      m.pending = programmed
-@@ -568,7 +719,6 @@
+@@ -593,7 +744,6 @@
                  else:
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
@@ -231,7 +231,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -696,7 +846,6 @@
+@@ -729,7 +879,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -239,7 +239,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -707,7 +856,6 @@
+@@ -740,7 +889,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -247,7 +247,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -770,7 +918,7 @@
+@@ -805,7 +953,7 @@
  
  def workload():
      case = Case("workload")
@@ -256,7 +256,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -896,8 +1044,14 @@
+@@ -931,8 +1079,14 @@
  
  def grid():
      case = Case("grid")
@@ -272,7 +272,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -913,6 +1067,17 @@
+@@ -948,6 +1102,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -290,7 +290,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -1120,7 +1285,15 @@
+@@ -1230,7 +1395,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -295,3 +295,55 @@ The RTL change of the held fv rise renumbered the chip's draw. In the record bui
                  condition of 'if (accept_frame) begin', in the logic of u_core.u_pixel_capture.frame_height
 
 It loads ``frame_height`` from the geometry copy in every cycle. The copy is now taken once a frame's fv has fallen, so a load that changes ``H`` and is taken during a complete frame's padding line would make that frame's completeness compare its line count with the new height. No run lands such a load yet, so the survivor has no test.
+
+One pixel clock of fv low
+-------------------------
+
+A frame starts at every fv rise after the last frame's fv fall, and nothing sets a shortest time for fv low. A load that lands during a frame applies from the next frame. Before commit ``bdb1a69`` pixel_capture took the waiting copy only in the cycle after the one in which it saw fv low, and when fv was high again by then the copy waited for the frame after. No run held fv low for less than two pixel clocks, so none saw it.
+
+In the new sections a load lands at pixel 20 of row 3 of a 64x32 frame and changes every image field (noise table, motion threshold, l_sat, the estimator's thresholds, clip limit and black-level offsets). The frame's fv falls at edge ``s+f``, where ``s`` launches the first pixel of its last line, and rises again on the next edge. The next frame's first line comes 20,200 core clocks after the end of the padding line, and the frame after it follows at the same shortest blanking.
+
+* ``geometry`` places the fall at s+64 (right after the last pixel), s+65, s+72, s+79, s+80, s+112, s+142, s+143 and s+144 on lines of 80 pixel clocks, and at s+65, s+400, s+461 and s+463 on lines of 400. These frames are complete, so irq enables short_frame alone and must stay low.
+* Two more sections of ``geometry`` load a configuration that also changes ``H``, from 32 to 48 with the fall at s+64 and back to 32 at s+112. The frame in which the load lands must still be complete and build its grid and curves, and the next frame must have the new height.
+* ``cut`` does the same after frames cut short at 20 lines, with the fall at s+64, s+79, s+80, s+81 and s+144. From s+81 on the padding line starts at the fall, so the bench now takes the latency of such a frame's last output row from that start.
+
+Every frame must match the model on the configuration that the documents give it. The generator asserts that the frame after the load would come out differently on the fields from before it, and, after a complete frame, also if that frame had built nothing. The bench holds 128 frames of case data, up from 64, and the generator checks that every case fits.
+
+On a scratch tree with pixel_capture of ``6f6c758`` both runs fail in the frozen and the ECO revision::
+
+    geometry: ERROR at 11112576.046 ns, step 35: frame 26 pixel (25, 0): expected 625, got 67b
+    cut: ERROR at 14172370.966 ns, step 105: frame 53 pixel (37, 0): expected 8f3, got 89d
+    ECO geometry: ERROR at 11112151.804 ns, step 35: frame 26 pixel (4, 0): expected 93e, got 95b
+    ECO cut: ERROR at 14171785.108 ns, step 105: frame 53 pixel (8, 0): expected d75, got d8d
+
+A scratch generator, not kept in the repository, ran each of the 20 positions alone after one frame on the first configuration. The old RTL failed at every position in both revisions, and at the change of ``H`` it sent 32 rows where 48 were expected, or raised short_frame on the way back. At s+64, s+144 and s+463, and at s+81 after a frame cut short, we also made the expected pixels with the frame after the load on the fields from before it and the next frame on the load. The old RTL passed against them and the current RTL failed, in both revisions, so the old RTL ran that frame on the earlier configuration in every pixel. With fv low for two clocks the old RTL passed at s+64, s+143 and at s+81 after a frame cut short. All positions pass on the current RTL in both revisions, and all 12 runs pass at both levels and in both ECO configurations.
+
+A scratch copy of the RTL with chip survivor 90 applied by hand (frame_height loaded from the geometry copy in every cycle) fails the change of ``H`` at s+64 and at s+112. The frame is sent as incomplete and builds nothing, so the next frame differs from its first pixel. With the change back to 32 at s+143 instead, the mutant passes, because the copy reaches frame_height one clock after the end-of-frame word has left.
+
+.. list-table:: Processor seconds of the changed runs at RTL, best of three or more on one core
+   :header-rows: 1
+
+   * - Run
+     - Frames before
+     - Frames after
+     - Before
+     - After
+   * - geometry
+     - 24
+     - 70
+     - 1.97
+     - 4.95
+   * - cut
+     - 51
+     - 67
+     - 2.97
+     - 3.58
+   * - all 12 runs
+     - 220
+     - 282
+     - 17.9
+     - 22.8
+
+The ECO revision's geometry and cut take 2.48 and 2.54 s before and 5.71 and 3.24 s after. A layout run shared the machine, so repeats of one run moved by up to a third. The sign-off command's bench figure for the partition read 17.7 s before and 17.9 s after, with four runs at a time.
+
+Not run when the sections were written: gate-level simulation, coverage and mutants with them.

@@ -12,7 +12,7 @@ module flambeau_tb;
   localparam LEAD = 8;
   localparam INIT_CLOCKS = 1110;
   localparam MAX_STEPS = 512;
-  localparam MAX_FRAMES = 64;
+  localparam MAX_FRAMES = 128;
   localparam MAX_RINGS = 64;
   localparam MAX_PIXELS = 262144;
   localparam MAX_ROWS = 1024;
@@ -332,6 +332,8 @@ module flambeau_tb;
   integer out_rows = 0;
   integer out_start = 0;
   integer out_latency = 0;
+  integer out_last_latency = 0;
+  integer row_latency;
   reg out_checked = 1'b0;
   reg out_window = 1'b0;
   reg out_either = 1'b0;
@@ -669,6 +671,9 @@ module flambeau_tb;
       out_rows = d[188:179];
       out_start = d[151:128];
       out_latency = d[178:168];
+      // A frame cut short starts its padding line at its fv fall when that
+      // comes later than one line period after the last line start
+      out_last_latency = d[247:232] == 0 ? out_latency : d[247:232];
       out_checked = d[96];
       out_window = d[121];
 
@@ -762,9 +767,10 @@ module flambeau_tb;
                 report;
               end
               latency = pix_edge - (in_row_edge[out_row] + out_column);
-              if (latency != out_latency + K) begin
+              row_latency = out_row == out_rows - 1 ? out_last_latency : out_latency;
+              if (latency != row_latency + K) begin
                 $sformat(message, "frame %0d pixel (%0d, %0d): latency %0d pixel clocks, expected %0d", out_frame, out_column, out_row,
-                         latency, out_latency + K);
+                         latency, row_latency + K);
                 report;
               end
               if (!latency_seen || latency < latency_min)

@@ -51,6 +51,12 @@ DECIDING_QUARTERS = 370
 # Test clock of the capture mode
 TEST_CLOCK_PS = 40000
 
+# BENCH MEMORIES
+MAX_STEPS = 512
+MAX_FRAMES = 128
+MAX_RINGS = 64
+MAX_PIXELS = 262144
+
 # BENCH STEPS
 STEP_END = 0
 STEP_RING = 1
@@ -245,12 +251,31 @@ def noise_table(entries):
     return fm.pack_noise_table(entries)
 
 
-def held_lead(period, width, rise):
+def shortest_blanking():
+    """Pixel clocks from the end of a padding line to the next first line."""
+    return math.ceil(SHORTEST_BLANKING_CLOCKS * CORE_PERIOD_NS / PIX_PERIOD_NS)
+
+
+def held_lead(padding, width, rise):
     """Lead of a frame whose fv rises rise pixel clocks after the last line
     start of the frame before, so that its first line comes at the shortest
-    blanking after that frame's padding line."""
-    blanking = math.ceil(SHORTEST_BLANKING_CLOCKS * CORE_PERIOD_NS / PIX_PERIOD_NS)
-    return period + width + blanking - rise
+    blanking after that frame's padding line, which started padding pixel
+    clocks after that line start."""
+    return padding + width + shortest_blanking() - rise
+
+
+def check_builds_show(model, now, following, fields):
+    """The frame after this one, on the fields of a load that lands during
+    it, comes out differently when this frame builds nothing."""
+    reference = copy.deepcopy(model)
+    reference.run_frame(*now)
+    reference.pending = dict(fields)
+    skipped = copy.deepcopy(model)
+    end_frame = skipped.end_frame
+    skipped.end_frame = lambda complete: end_frame(False)
+    skipped.run_frame(*now)
+    skipped.pending = dict(fields)
+    assert skipped.run_frame(*following) != reference.run_frame(*following)
 
 
 # CASE
@@ -440,14 +465,14 @@ class Case:
     def frame(self, scene, seed, period, lines=None, anomaly=None, accepted=True, checked=True,
               blank_lines=None, pixel_period=None, first=False, event=None, ring=None, window=False,
               timed=False, grid_timed=False, lead=LEAD, fv_hold=0, end_timed=False, follow=None, closing=None, starved=False,
-              trail=TRAIL, rise=None):
+              trail=TRAIL, rise=None, readback=True):
         m = self.model
         # The bench starts its build and frame end timers after lv falls and before fv does
         assert trail > 0 or not (timed or grid_timed or end_timed)
         enabled_before = m.irq_pending & m.irq_mask
         # The lead and follow accesses of a frame with a held load have no
         # readback, so that the held word is shifted in before the frame ends
-        readback = closing is None
+        readback = readback and closing is None
         if ring is not None:
             self.add_ring(ring, handshake=False, readback=readback)
             self.deferred = ring
@@ -627,6 +652,12 @@ class Case:
             assert accepted and (event is None or landing)
             blank = rise - (last_length + trail + fv_hold)
 
+        # A frame cut short starts its padding line at the later of one line
+        # period after its last line start and its fv fall
+        padding = latency_period
+        if accepted and driven < height:
+            padding = max(latency_period, last_length + trail + fv_hold)
+
         check, level = self.irq_expectation() if accepted and not cut and closing is None else (0, 0)
         descriptor = width
         descriptor |= height << 11
@@ -669,6 +700,8 @@ class Case:
         descriptor |= (lead_code >> 11) << 224
         assert 0 <= trail < 8
         descriptor |= trail << 229
+        assert padding < 1 << 16
+        descriptor |= (padding if padding != latency_period else 0) << 232
         self.frames.append(descriptor)
 
         if event is not None:
@@ -743,6 +776,8 @@ class Case:
 
     def write(self):
         self.step(STEP_END)
+        assert len(self.steps) < MAX_STEPS and len(self.frames) <= MAX_FRAMES
+        assert len(self.rings) <= MAX_RINGS and len(self.pixels) <= MAX_PIXELS
         limit = int(self.estimate_ns * 1.5 + 500000)
         self.steps.insert(0, (STEP_WATCHDOG << 56) | limit)
         note = "// make_cases.py generated this file for +test=%s\n" % self.name
@@ -965,6 +1000,40 @@ def histogram():
     return case
 
 
+def image_loads(irq_mask):
+    """Two configurations of 64x32 frames that differ in every image field."""
+    first = config(64, 32, irq_mask=irq_mask, noise_table=noise_table([(k * 19 + 60) % 290 for k in range(32)]),
+                   motion_threshold=1300, l_sat=3700, est_low=90, est_high=3500, est_min_count=6, clip_limit=36,
+                   black_level_offset=channel_offsets(12, 20, 28, 36))
+    second = dict(first, noise_table=noise_table([(k * 47 + 5) % 310 for k in range(32)]), motion_threshold=600,
+                  l_sat=3200, est_low=150, est_high=3300, est_min_count=3, clip_limit=22,
+                  black_level_offset=channel_offsets(40, 8, 24, 16))
+    return first, second
+
+
+def one_clock_low(case, seed, period, fall, fields, lines=None):
+    """A load in row 3 of a frame whose fv falls fall pixel clocks after its
+    last line start and rises one clock later. The next frame must run on the
+    load, with its first line at the shortest blanking after the padding
+    line, and the frame after it follows at the shortest blanking too."""
+    m = case.model
+    earlier = m.pending
+    width = earlier["width"]
+    height = earlier["height"]
+    trail = min(fall - width, TRAIL)
+    fv_hold = fall - width - trail
+    padding = period if lines is None else max(period, fall)
+    following = case.rows(0, seed + 1, fields["width"], fields["height"], fields["height"], None)
+    if lines is None:
+        check_builds_show(m, case.rows(0, seed, width, height, height, None), following, fields)
+    case.frame(0, seed, period, lines=lines, event=("early", 3, LEAD + 20, 0), ring=fields, rise=fall + 1, trail=trail,
+               fv_hold=fv_hold, readback=False)
+    check_fields_show(case.model, following, dict(earlier, **fm.steps_for(fields["width"], fields["height"])))
+    case.frame(0, seed + 1, period, lead=held_lead(padding, width, fall + 1),
+               rise=period + fields["width"] + shortest_blanking() - LEAD)
+    case.frame(0, seed + 2, period)
+
+
 def geometry():
     case = Case("geometry")
     case.ring(config(64, 32, est_enable=0), first=True)
@@ -1005,6 +1074,32 @@ def geometry():
         check_fields_show(case.model, case.rows(0, seed + 1, 64, 32, 32, None), earlier)
         case.frame(0, seed + 1, 400, lead=held_lead(400, 64, rise))
         seed += 2
+
+    # One pixel clock of fv low
+    # A load lands in row 3 of a frame whose fv is low for one pixel clock,
+    # from right after its last pixel to one clock after its padding line.
+    # The frames are complete, so short_frame on irq must stay low.
+    first, second = image_loads(1 << fm.IRQ_SHORT_FRAME)
+    case.ring(first)
+    case.frame(0, seed, 80)
+    seed += 1
+    fields = first
+    for fall in (64, 65, 72, 79, 80, 112, 142, 143, 144):
+        fields = second if fields is first else first
+        one_clock_low(case, seed, 80, fall, fields)
+        seed += 3
+
+    # The load also changes H, up and then down. The frame during which it
+    # lands must still be complete and build, and the next one has the new H.
+    taller = dict(second if fields is first else first, **fm.steps_for(64, 48))
+    one_clock_low(case, seed, 80, 64, taller)
+    one_clock_low(case, seed + 3, 80, 112, fields)
+    seed += 6
+
+    for fall in (65, 400, 461, 463):
+        fields = second if fields is first else first
+        one_clock_low(case, seed, 400, fall, fields)
+        seed += 3
     return case
 
 
@@ -1066,6 +1161,21 @@ def cut():
         lead = held_lead(80, 64, rise)
         seed += 1
     case.frame(0, seed, 80, lead=lead)
+    seed += 1
+
+    # One pixel clock of fv low after a frame cut short
+    # A load lands in row 3 of a frame of 20 lines whose fv is low for one
+    # pixel clock. From a fall later than one line period after the last line
+    # start, the padding line starts at the fall.
+    first, second = image_loads(0)
+    case.ring(first)
+    case.frame(0, seed, 80)
+    seed += 1
+    fields = first
+    for fall in (64, 79, 80, 81, 144):
+        fields = second if fields is first else first
+        one_clock_low(case, seed, 80, fall, fields, lines=20)
+        seed += 3
     return case
 
 
