@@ -261,4 +261,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A copy that waited for the last frame was still missed when fv stayed low for a single pixel clock, since the copy waited for a register set one clock after the fall, and in that clock the new rise or the held rise blocked it. The next frame ran on the configuration from before the load, complete or cut short.
      - serious
      - The copy may be taken from the clock in which the fall is seen.
-     - bench run ``geometry``: a load in row 3 of a frame and fv low for one pixel clock from the end of the last line through the clock that ends the padding line, and in a frame cut short
+     - bench runs ``geometry`` (a load in row 3 of a frame, then fv low for one pixel clock at 9 positions from the end of the last line to the clock after the padding line on lines of 80 pixel clocks and 4 on lines of 400, two of them with a new height) and ``cut`` (the same after frames cut short, at 5 positions)

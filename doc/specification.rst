@@ -163,7 +163,7 @@ Right after the padding line pixel_capture sends an end-of-frame word that carri
 Latency
 ~~~~~~~
 
-Output row ``y`` starts exactly ``K = 36`` pixel clocks after the start of input row ``y+1`` (the padding line for the last row). For every pixel the latency is therefore ``P + K`` pixel clocks, 1686 on 1650-clock lines. It is counted from the rising edge of pix_in_clk that launches the input pixel's large sample to the rising edge of clk_pix that launches the output pixel. The output frame has as many rows as the input frame.
+Output row ``y`` starts exactly ``K = 36`` pixel clocks after the start of input row ``y+1`` (the padding line for the last row). For every pixel the latency is therefore ``P + K`` pixel clocks, 1686 on 1650-clock lines. The one exception is the last row of a frame cut short whose fv falls later than ``P`` after its last line start, since its padding line starts at the fall. It is counted from the rising edge of pix_in_clk that launches the input pixel's large sample to the rising edge of clk_pix that launches the output pixel. The output frame has as many rows as the input frame.
 
 Pixel path
 ----------
