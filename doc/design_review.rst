@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. Five faults found by driving the pins of both revisions against the documents are F1 to F5, and a review of their repair by one reviewer who had no part in it, with the requirements, the documents and the change, added FR-1 to FR-4. Three faults found the same way on the repaired design are F6 to F8, and one found the same way after their repair is F9. Flat timing of the repaired design's record build showed the pixel input budgets too short for the routes as built (FT-1), and a review of their repair by one reviewer who had no part in it, with the requirements, the specification, the constraints and that build's layout, added FT-2 to FT-5. For F1 to F7, F9 and FR-1 to FR-4 the last column names the bench run that covers the case, which fails on the design before the repair and passes after it, and the record builds of the repaired design (runs "one configuration a frame" and "held fv rise, output register drive and core tree trim"). The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
+The plan was reviewed before design work by reviewers who had no part in it and worked only from the requirements and the plan. Each fault below comes with the case that shows it. A second review of the plan added the cases SR-1 to SR-3, and the black-level ECO the cases E1 to E8. The clocking plan of release 1.2 (the flow's own core and ring trees, SRAM clocks taken from the core tree and a lead stage after detailed routing) was reviewed by one reviewer who had no part in it and read only the requirements, the specification and the change, which added the cases CR-1 to CR-9. Five faults found by driving the pins of both revisions against the documents are F1 to F5, and a review of their repair by one reviewer who had no part in it, with the requirements, the documents and the change, added FR-1 to FR-4. Three faults found the same way on the repaired design are F6 to F8, and one found the same way after their repair is F9. Flat timing of the repaired design's record build showed the pixel input budgets too short for the routes as built (FT-1), and a review of their repair by one reviewer who had no part in it, with the requirements, the specification, the constraints and that build's layout, added FT-2 to FT-5. For F1 to F7, F9 and FR-1 to FR-4 the last column names the bench run that covers the case, which fails on the design before the repair and passes after it, and the record builds of the repaired design (runs "one configuration a frame", "held fv rise, output register drive and core tree trim" and "configuration copy after one pixel clock of fv low"). The last column names the test or check of release 1.1 that covers each case, and for CR-1 to CR-9 the check that covers it in the twin build of the new plan at commit 2963a50 (run "twin build of the new clock trees"), since release 1.2 has not run. Every bench run named below ran at RTL and in gate simulation on the synthesized and final netlists of each level that it names.
 
 .. list-table::
    :header-rows: 1
@@ -261,4 +261,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A copy that waited for the last frame was still missed when fv stayed low for a single pixel clock, since the copy waited for a register set one clock after the fall, and in that clock the new rise or the held rise blocked it. The next frame ran on the configuration from before the load, complete or cut short.
      - serious
      - The copy may be taken from the clock in which the fall is seen.
-     - bench runs ``geometry`` (a load in row 3 of a frame, then fv low for one pixel clock at 9 positions from the end of the last line to the clock after the padding line on lines of 80 pixel clocks and 4 on lines of 400, two of them with a new height) and ``cut`` (the same after frames cut short, at 5 positions)
+     - bench runs ``geometry`` (a load in row 3 of a frame, then fv low for one pixel clock at 9 positions from the end of the last line to the clock after the padding line on lines of 80 pixel clocks and 4 on lines of 400, two of them with a new height) and ``cut`` (the same after frames cut short, at 5 positions), at RTL and in gate simulation in the record build of commit bdb1a69

@@ -284,7 +284,7 @@ The same pairs pass on the current RTL in both revisions, and all 12 runs pass a
 
 The ECO revision's cut and geometry take 1.09 and 0.45 s before and 3.72 and 2.99 s after. The machine was shared with a layout run, so the unchanged runs moved by up to a fifth between repeats. The sign-off command's figure for the partition read 20.4 s before and 22.3 s after.
 
-Not run when the sections were written: gate-level simulation, coverage and mutants with them. The record build of commit ``f41388a`` then ran them in gate simulation on the synthesized and final netlists, with coverage and mutants (``runs/tree-trim.rst``). No run places a second fv rise inside one padding line, which the documents count as the same frame.
+Gate simulation, coverage and the mutant draws ran with these sections in the record build of commit ``bdb1a69`` (``runs/one-clock-fv-low.rst``), and all passed. The record build of commit ``f41388a`` then ran them in gate simulation on the synthesized and final netlists, with coverage and mutants (``runs/tree-trim.rst``). No run places a second fv rise inside one padding line, which the documents count as the same frame.
 
 Chip draw after the held fv rise
 --------------------------------
@@ -294,7 +294,7 @@ The RTL change of the held fv rise renumbered the chip's draw. In the record bui
     90  control  rtl/pixel_capture.v:254: u_core.u_pixel_capture.accept_frame stuck at 1 as the
                  condition of 'if (accept_frame) begin', in the logic of u_core.u_pixel_capture.frame_height
 
-It loads ``frame_height`` from the geometry copy in every cycle. The copy is now taken once a frame's fv has fallen, so a load that changes ``H`` and is taken during a complete frame's padding line would make that frame's completeness compare its line count with the new height. No run lands such a load yet, so the survivor has no test.
+It loads ``frame_height`` from the geometry copy in every cycle. The copy is now taken once a frame's fv has fallen, so a load that changes ``H`` and is taken during a complete frame's padding line would make that frame's completeness compare its line count with the new height. The change of ``H`` in the geometry run (section "One pixel clock of fv low") lands such a load, and the chip's draw in the record build of commit ``bdb1a69`` caught the mutant there (``runs/one-clock-fv-low.rst``).
 
 One pixel clock of fv low
 -------------------------
@@ -346,4 +346,4 @@ A scratch copy of the RTL with chip survivor 90 applied by hand (frame_height lo
 
 The ECO revision's geometry and cut take 2.48 and 2.54 s before and 5.71 and 3.24 s after. A layout run shared the machine, so repeats of one run moved by up to a third. The sign-off command's bench figure for the partition read 17.7 s before and 17.9 s after, with four runs at a time.
 
-Not run when the sections were written: gate-level simulation, coverage and mutants with them.
+Gate simulation, coverage and the mutant draws ran with these sections in the record build of commit ``bdb1a69`` (``runs/one-clock-fv-low.rst``), and all passed.

@@ -236,5 +236,15 @@ One row for each run that decided something. Slack is at the slow corner in mode
      - 0 router, 0 sign-off (all four levels)
      - 42,846 (frozen), 43,020 (ECO)
      - tree-trim.rst
+   * - configuration copy after one pixel clock of fv low
+     - bdb1a69
+     - both partitions and both chips to GDS; ``make signoff`` under the release bars stopped after the frozen partition failed ``record`` only (the new layout's power against the old record); ``signoff run --record``: SIGNOFF PASS at all four levels; flat timing passes on both chips under both Liberty revisions; tree skew 0.227 ns
+     - +0.266 (partition), +0.955 (chip, pixel input), +0.640 (flat)
+     - 0.00
+     - +0.068 (fast)
+     - 0 (global route)
+     - 0 router, 0 sign-off (all four levels)
+     - 42,723 (frozen), 42,898 (ECO)
+     - one-clock-fv-low.rst
 
 The bench, coverage and mutant runs at RTL are recorded in bench-and-mutants.rst.
