@@ -100,7 +100,7 @@ Resets
      - until a later load clears it
      - pixel outputs low within 3 pixel clocks; pending interrupts cleared; programmed values kept
 
-After any reset the core initializes its memories (about 1,100 core clocks), both domains link, and streaming starts at the first frame start after that. A frame whose fv rises at least 1,100 core clocks and 10 pixel clocks after a reset ends is taken. One that rises earlier may be ignored. A reset held with its domain's clock stopped acts at once and ends after that clock runs again.
+After any reset the core initializes its memories (about 1,100 core clocks), both domains link, and streaming starts at the first frame start after that. A frame whose fv rises at least 1,100 core clocks plus 10 pixel clocks after a reset ends is taken. One that rises earlier may be ignored. After rst_n or a core soft reset this replaces the blanking rule of the last frame, even when the reset comes in the 96-clock drain after its end-of-frame word, because the reset stops every build and clear. A reset held with its domain's clock stopped acts at once and ends after that clock runs again.
 
 Where requests meet
 -------------------

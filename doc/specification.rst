@@ -403,7 +403,7 @@ The curve bank of tile ``(tx, ty)`` is ``2*(ty mod 2) + (tx mod 2)``. The four n
 
 Every read lands in a register placed at the macro pins with no logic in between, because clock to data at the slow corner is 7.27 ns for the 1024-word macros, 6.40 ns for 512 and 5.15 ns for 256. A_DLY is tied to 1 and the BIST pins to 0.
 
-No memory content is trusted after reset. After the core leaves reset, frame_control initializes the memories before it links with the pixel domain: HIST and CS are cleared, RG0 gets ``default_ratio`` in every knot and channel and becomes the active grid, and TC0 to TC3 get the identity curves. This takes 1,100 core clocks.
+No memory content is trusted after reset. After the core leaves reset, frame_control initializes the memories before it links with the pixel domain: HIST and CS are cleared, RG0 gets ``default_ratio`` in every knot and channel and becomes the active grid, and TC0 to TC3 get the identity curves. This ends within 1,100 core clocks after the reset.
 
 Blanking budgets
 ~~~~~~~~~~~~~~~~

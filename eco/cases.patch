@@ -7,7 +7,7 @@
  import math
  import os
  import sys
-@@ -278,6 +279,158 @@
+@@ -287,6 +288,158 @@
      assert skipped.run_frame(*following) != reference.run_frame(*following)
  
  
@@ -166,7 +166,7 @@
  # CASE
  
  class Case:
-@@ -307,9 +460,7 @@
+@@ -316,9 +469,7 @@
          self.snapshot_irq = 0
          self.snapshot_unknown = 0
          self.snapshot_offsets = 0
@@ -176,7 +176,7 @@
          self.measured_period = 1650
  
      def step(self, op, argument=0):
-@@ -319,9 +470,7 @@
+@@ -328,9 +479,7 @@
  
      def capture(self):
          value = fm.status_capture(self.holding, self.snapshot_irq, self.snapshot_offsets)
@@ -187,7 +187,7 @@
          return value, mask
  
      def handshake(self, fields, racing=0):
-@@ -335,7 +484,6 @@
+@@ -344,7 +493,6 @@
          self.snapshot_irq = after
          self.snapshot_unknown = (before ^ after) | unsure | racing
          self.snapshot_offsets = loaded
@@ -195,7 +195,7 @@
  
      def irq_expectation(self):
          mask = self.model.irq_mask
-@@ -411,7 +559,6 @@
+@@ -425,7 +573,6 @@
      def core_reset(self):
          self.model.core_reset()
          self.unsure |= UNSURE_AFTER_CORE_RESET
@@ -203,7 +203,7 @@
  
      def soft_ring(self, fields, acknowledged=True):
          """Access that asserts soft resets; a core reset cuts its own handshake."""
-@@ -453,6 +600,11 @@
+@@ -467,6 +614,11 @@
              small.append(row_small)
          return large, small
  
@@ -215,7 +215,7 @@
      def start_effects(self):
          m = self.model
          m.active = dict(m.pending)
-@@ -568,7 +720,6 @@
+@@ -589,7 +741,6 @@
                      self.snapshot_irq = mid_irq
                      self.snapshot_unknown = self.unsure
                      self.snapshot_offsets = mid_offsets
@@ -223,7 +223,7 @@
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
                      m.pending = programmed
-@@ -593,7 +744,6 @@
+@@ -614,7 +765,6 @@
                  else:
                      grid_build = m.default_pending
                      output = self.run(large, small, driven, anomaly)
@@ -231,7 +231,7 @@
                  output_rows = received
                  complete = received == height and anomaly is None
                  curve_build = complete
-@@ -729,7 +879,6 @@
+@@ -751,7 +901,6 @@
          self.snapshot_irq = m.irq_pending
          self.snapshot_unknown = (causes ^ m.irq_pending) | unsure | (1 << fm.IRQ_GRID_SWAP)
          self.snapshot_offsets = before["black_level_offset"]
@@ -239,7 +239,7 @@
          loaded = copy.deepcopy(m)
          m.pending = before
          output = m.run_frame(large, small, lines=driven)
-@@ -740,7 +889,6 @@
+@@ -762,7 +911,6 @@
  
          # The grid swap cause of this frame start races the clear of the load
          self.unsure = (unsure & ~fields["irq_clear"] & 0xFF) | (1 << fm.IRQ_GRID_SWAP)
@@ -247,7 +247,7 @@
          return output, alternative
  
      def run(self, large, small, driven, anomaly):
-@@ -805,7 +953,7 @@
+@@ -827,7 +975,7 @@
  
  def workload():
      case = Case("workload")
@@ -256,7 +256,7 @@
      case.ring(base, first=True)
      for seed in (1, 2, 3):
          # Cause curves_done cleared in blanking, so that irq times each build
-@@ -931,8 +1079,14 @@
+@@ -953,8 +1101,14 @@
  
  def grid():
      case = Case("grid")
@@ -272,7 +272,7 @@
      case.frame(1, 1, 144)
      case.frame(1, 2, 144)
      changed = dict(base, est_min_count=1, default_ratio=3000)
-@@ -948,6 +1102,17 @@
+@@ -970,6 +1124,17 @@
      case.frame(1, 6, 144)
      case.frame(1, 7, 144)
  
@@ -290,7 +290,7 @@
      # A default loaded while a default build runs waits for the next frame end
      building = dict(held, default_ratio=3500)
      case.ring(building)
-@@ -1230,7 +1395,15 @@
+@@ -1267,7 +1432,15 @@
      case = Case("soft_resets")
      base = config(128, 32)
      case.ring(base, first=True)

@@ -37,6 +37,8 @@ module flambeau_tb;
 
   localparam EVENT_RESET = 1;
   localparam EVENT_LAND = 3;
+  localparam EVENT_DRAIN_RESET = 4;
+  localparam EVENT_DRAIN_LOAD = 5;
 
   // SCENE MODES
   localparam NORMAL = 0;
@@ -634,8 +636,8 @@ module flambeau_tb;
         end
         end_timing = 1'b0;
         // The next frame may start at a held load, or its fv may rise before
-        // this frame's output ends
-        if (d[95] && d[96] && !frame_done[frame_index] && !d[221] && !d[223]) begin
+        // this frame's output ends, or a reset in the drain may cut the output
+        if (d[95] && d[96] && !frame_done[frame_index] && !d[97] && !d[221] && !d[223]) begin
           $sformat(message, "output of frame %0d is incomplete (%0d rows, %0d pixels of the last row)", frame_index, out_row, out_column);
           report;
         end
@@ -1034,8 +1036,9 @@ module flambeau_tb;
   // the load ahead of it, so its own handshake lands just after that copy, and
   // the quarter clock keeps its edge off the core clock's. The next fv rises
   // while the copy crosses to the pixel domain. A load placed against the
-  // build decision lands instead the given number of quarter core clocks after
-  // frame_end reaches irq, and the frames keep their own timing.
+  // build decision, or one that sets core_soft_reset inside the drain, lands
+  // instead the given number of quarter core clocks after frame_end reaches
+  // irq, and the frames keep their own timing.
   task hold_load;
     input [519:0] control;
     real copy_time;
@@ -1152,6 +1155,28 @@ module flambeau_tb;
             #(offset);
             reset_pulse(reset_length);
           end
+        join
+      end else if (argument[55:48] == EVENT_DRAIN_RESET) begin
+        // rst_n the given number of quarter core clocks after the frame's
+        // frame_end reaches irq, while the core drains ahead of the builds
+        fork
+          drive_frame(1'b0);
+          begin
+            wait (frame_started);
+            if (irq !== 1'b0) begin
+              $sformat(message, "frame %0d: irq is %b before the frame end that its reset waits for", frame_index, irq);
+              report;
+            end
+            @(posedge irq);
+            #(argument[47:0] * core_period / 4.0);
+            reset_pulse(reset_length);
+          end
+        join
+      end else if (argument[55:48] == EVENT_DRAIN_LOAD) begin
+        // The frame's load is held until frame_end reaches irq
+        fork
+          drive_frame(1'b0);
+          ring_access(1'b0);
         join
       end else begin
         // The ring clock is realigned so that the load lands on the chosen pixel.

@@ -48,6 +48,13 @@ DEFAULT_BUILD_LANDING = 84
 # clocks later, and the request synchronizer adds two more.
 DECIDING_QUARTERS = 370
 
+# Quarter core clocks from frame_end reaching irq to an rst_n early, midway
+# and late in the 96-clock drain after a complete frame, of which about 94
+# clocks are left when irq rises, and to a load that sets core_soft_reset
+# midway. The quarter keeps each edge off the core clock's.
+DRAIN_RESET_QUARTERS = [9, 177, 345]
+DRAIN_LOAD_QUARTERS = 161
+
 # Test clock of the capture mode
 TEST_CLOCK_PS = 40000
 
@@ -78,6 +85,8 @@ STEP_CAPTURE = 15
 EVENT_RESET = 1
 EVENT_LOAD = 2
 EVENT_LAND = 3
+EVENT_DRAIN_RESET = 4
+EVENT_DRAIN_LOAD = 5
 
 FIGURE_LATENCY = 1
 FIGURE_WINDOW = 2
@@ -343,7 +352,8 @@ class Case:
             return 0, 0
         return 1, 1 if self.model.irq_pending & mask else 0
 
-    def add_ring(self, fields, overrun=False, handshake=True, passthrough=False, readback=True, held=False, decided=None):
+    def add_ring(self, fields, overrun=False, handshake=True, passthrough=False, readback=True, held=False, decided=None,
+                 quarters=None):
         word = fm.ring_word(fields)
         expect, mask = self.capture()
         self.holding = word
@@ -358,7 +368,11 @@ class Case:
         check, level = self.irq_expectation() if handshake else (0, 0)
         control = check | (level << 1) | (passthrough << 2) | (overrun << 3) | (readback << 4) | (held << 5)
         if decided is not None:
-            control |= (1 << 6) | ((DECIDING_QUARTERS + 4 * decided) << 8)
+            quarters = DECIDING_QUARTERS + 4 * decided
+        if quarters is not None:
+            # The ring clock restarts half a period ahead of the load edge
+            assert quarters * CORE_PERIOD_NS / 4 > RING_PERIOD_NS / 2 and quarters < 1 << 12
+            control |= (1 << 6) | (quarters << 8)
         self.rings.append((word, expect & mask, mask, control))
         self.estimate_ns += (1060 + (520 if passthrough else 0)) * RING_PERIOD_NS
         return fields
@@ -426,9 +440,9 @@ class Case:
         if fields["pix_soft_reset"]:
             self.measured_period = 1650
 
-    def release(self, fields):
+    def release(self, fields, readback=True):
         """Access that ends the soft resets at their minimum length."""
-        self.add_ring(fields)
+        self.add_ring(fields, readback=readback)
         self.step(STEP_RING)
 
     # FRAMES
@@ -473,8 +487,15 @@ class Case:
         # The lead and follow accesses of a frame with a held load have no
         # readback, so that the held word is shifted in before the frame ends
         readback = readback and closing is None
+        drain = event is not None and event[0] in ("drain_rst_n", "drain_load")
+        if drain:
+            # irq must rise at this frame's end and at nothing else
+            assert enabled_before == 0 and m.irq_mask == 1 << fm.IRQ_FRAME_END
+            assert lines is None and anomaly is None and (ring is not None) == (event[0] == "drain_load")
         if ring is not None:
-            self.add_ring(ring, handshake=False, readback=readback)
+            # A load in the drain is held until frame_end reaches irq
+            quarters = event[3] if drain else None
+            self.add_ring(ring, handshake=False, readback=readback and not drain, held=drain, quarters=quarters)
             self.deferred = ring
         fields = m.pending
         width = fields["width"]
@@ -513,11 +534,11 @@ class Case:
                 self.measured_period = period
             elif cut:
                 kind, row, _, _ = event
+                output_rows = received if drain else row + 1
                 image = copy.deepcopy(m)
-                output = image.run_frame(large, small, lines=row + 1)
-                output_rows = row + 1
+                output = image.run_frame(large, small, lines=output_rows)
                 self.start_effects()
-                if kind == "rst_n":
+                if kind in ("rst_n", "drain_rst_n"):
                     self.rst_n()
                 else:
                     soft = self.deferred
@@ -707,7 +728,8 @@ class Case:
         if event is not None:
             kind, _, pixel, offset = event
             assert pixel < 1024  # bit 120 of the descriptor is grid_timed
-            code = EVENT_RESET if kind == "rst_n" else (EVENT_LAND if landing else EVENT_LOAD)
+            codes = {"rst_n": EVENT_RESET, "drain_rst_n": EVENT_DRAIN_RESET, "drain_load": EVENT_DRAIN_LOAD}
+            code = EVENT_LAND if landing else codes.get(kind, EVENT_LOAD)
             self.step(STEP_FRAME_EVENT, (code << 48) | offset)
             self.estimate_ns += 60000
         else:
@@ -1223,6 +1245,21 @@ def resets():
     case.core_clock(1)
     case.ring(base, first=True)
     case.frame(0, 11, 144, first=True)
+
+    # rst_n in the drain after a complete frame
+    # The frame step ends with its reset, and the next frame comes at the
+    # earliest time after it, on the reset values. The load shifted in beside
+    # that frame applies from the one after.
+    draining = dict(base, irq_mask=1 << fm.IRQ_FRAME_END, irq_clear=0xFF)
+    seed = 12
+    for quarters in DRAIN_RESET_QUARTERS:
+        case.ring(draining, readback=False)
+        case.frame(0, seed, 144, blank_lines=0, event=("drain_rst_n", 0, 0, quarters))
+        case.ring_fork(base, first=True)
+        case.frame(0, seed + 1, 1296, lines=2, first=True)
+        case.ring_join()
+        seed += 2
+    case.frame(0, seed, 144)
     return case
 
 
@@ -1280,6 +1317,17 @@ def soft_resets():
     check_default_shows(case.model, case.rows(0, 13, 128, 32, 32, None), 3000)
     case.frame(0, 13, 144, first=True)
     case.frame(0, 14, 144)
+
+    # Core soft reset from a load held into the drain after a complete frame
+    # The release reads nothing back, so the next frame comes at the earliest time
+    draining = dict(base, irq_mask=1 << fm.IRQ_FRAME_END, irq_clear=0xFF)
+    case.ring(draining, readback=False)
+    case.frame(0, 15, 144, blank_lines=0, event=("drain_load", 0, 0, DRAIN_LOAD_QUARTERS),
+               ring=dict(draining, core_soft_reset=1))
+    case.status(0)
+    case.release(base, readback=False)
+    case.frame(0, 16, 144, first=True)
+    case.frame(0, 17, 144)
     return case
 
 
