@@ -6,7 +6,7 @@ Flambeau-HDR is a split-pixel HDR merge and local tone-mapping chip for automoti
 
 The frozen design is the partition and chip that `make` builds from this repository, and the production revision subtracts a per-channel black-level offset from the small-pixel sample as an ECO on the frozen routed database (`make eco`), with sign-off configurations of its own, `flambeau_core_eco` and `flambeau_chip_eco`. The picture shows the repaired design's partition, drawn from the final database of the record build of commit `bdb1a69`.
 
-**The repaired design is recorded, not yet released.** Nine faults were found at the pins of release 1.1 and of its repair (`doc/design_review.rst`, F1 to F9), and the RTL, the test-mode constraints and the scan step are repaired, with a bench test for each but F8, which is a correction of the documents. One `make signoff` in a fresh clone of commit `bdb1a69` built all four levels from an empty folder (`runs/one-clock-fv-low.rst`). It carries the repair of F9, a configuration copy taken from the clock in which the fv fall is seen, so that a frame whose fv rises one pixel clock after the fall runs on the configuration pending at its rise. Its frozen partition passed every check of the release bars except `record`, which compares with the figures of the earlier layout, so the run was stopped and both branches were run again by hand with `SIGNOFF_FLAGS=--record`. Every level gives SIGNOFF PASS under `--record`: flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, and the own scripts pass on the frozen levels and on the ECO levels. The figures below come from that build, with the clone moved to commit `e5ce6e6` (bench, cases, the ECO case patch and documents only) before its sign-off runs. Later commits change documents, run records and `runs/signoff.csv` only.
+**The repaired design is recorded, not yet released.** Nine faults were found at the pins of release 1.1 and of its repair (`doc/design_review.rst`, F1 to F9), and the RTL, the test-mode constraints and the scan step are repaired, with a bench test for each but F8, which is a correction of the documents. One `make signoff` in a fresh clone of commit `bdb1a69` built all four levels from an empty folder (`runs/one-clock-fv-low.rst`). It carries the repair of F9, a configuration copy taken from the clock in which the fv fall is seen, so that a frame whose fv rises one pixel clock after the fall runs on the configuration pending at its rise. Its frozen partition passed every check of the release bars except `record`, which compares with the figures of the earlier layout, so the run was stopped and both branches were run again by hand with `SIGNOFF_FLAGS=--record`. Every level gives SIGNOFF PASS under `--record`: flambeau_core, flambeau_chip, flambeau_core_eco and flambeau_chip_eco, and the own scripts pass on the frozen levels and on the ECO levels. The figures below come from that build, with the clone moved to commit `e5ce6e6` (bench, cases, the ECO case patch and documents only) before its sign-off runs. Later commits change documents, run records, `runs/signoff.csv`, the bench, its cases and the ECO case patch, and none changes the RTL, the constraints or the flow.
 
 **Release 1.1 is signed off, but with faults.** One `make signoff` in a fresh clone of commit `0b15409` gave SIGNOFF PASS under `--release` at all four levels (`runs/release-1.1.rst`), and its figures stay in that record. Its RTL has the faults F1 to F7 and F9, so its layout is not the one to hand over.
 
@@ -56,6 +56,7 @@ Closed:
 - Pixel input budgets from the routes as built (FT-1), with the review of that change (FT-2 to FT-5) acted on.
 - The drive round sizes registers inside the hierarchy, and the lead stage keeps a balance step only when it narrows the core tree's spread and then trims its ends (`runs/tree-trim.rst`).
 - Bit-exact reference model and the chip-level testbench, 12 runs at RTL and in gate simulation at all four levels of the record build of commit `bdb1a69`, the sections for the held fv rise and for fv low during one pixel clock included. Chip mutant 90 of the build of `f41388a` is now caught.
+- Resets inside the 96-clock drain after a frame's end-of-frame word (commit `6372e2c`): `resets` pulls rst_n at three points of the drain and `soft_resets` lands a core soft reset in it, and the next frame, at the earliest time after the reset, must be taken and match the model. A drain counter that keeps its count through reset lengthens the initialization from 1,029 to 2,054 core clocks, so that frame is lost, and both runs fail on it in both revisions. These sections came after the record build. They have run at RTL in both revisions and on the partition's synthesized netlist from three random starts and from all ones (`signoff run --only gatesim`, whose check of the final netlist could not run without a routed database), not on the final netlists of any level.
 - The partition flow from synthesis through scan stitching, clock trees of our own with the SRAM clock lead, hold repair, routing, repair and drive rounds on the routed wires, antennas, fill, GDS and the hand-off views; the chip flow from the pad ring to GDS with seal ring and fill; and the black-level ECO as patches in `eco/` with `make eco`, which runs on the layout of `bdb1a69` as on every earlier one. No other ECO or metal change exists, so no script is kept for an earlier layout.
 - `make signoff` rebuilds all four levels from a clean clone, runs `signoff run` on each and the own scripts on both revisions, and gathers the hand-off folder with `make handoff`.
 - The project's own scripts, each seen to fail on a bad input: scan shift simulation, four-state reset simulation, utilization, electromigration, clock skew and SRAM clock lead, the pad list check, flat timing, the strict antenna deck, the build times in blanking, the ECO chip against the frozen chip, and the floorplan, scan and scan enable delay check in CI.
@@ -74,6 +75,7 @@ Weaknesses seen but not failing:
 - The held fv rise is tested at sampled positions (39 on lines of 80 pixel clocks, 10 on lines of 400), and so is fv low for one pixel clock (13 positions after complete frames, 5 after frames cut short). No run places two fv rises inside one padding line.
 - The bench checks the outputs 1 ns after every rst_n fall, on zero-delay RTL and gate models, so the real delay through the output delay lines is not in that check. No run checks the outputs after an output FIFO underrun without a reset, and the specification states no outcome for that case. In the grid run's loads that land next to a build decision, the status bit of curves_done is not checked, since the model cannot order the two.
 - No run drives a frame at the blanking bound after a frame cut short (F8).
+- No run resets the core inside the drain that follows a frame dropped at a link loss, because the specification gives no time from a pixel soft reset to the core's drop of the frame. The bench places the drain resets from irq, about 2 core clocks after the end-of-frame word, a delay that the documents do not state, and takes a soft reset as ended one ring period after the load that clears it.
 - The ECO chip's mutant draw left 96 (`window_valid` stuck at 1 in the logic of `blend_weight`) as a survivor, which the frozen chip's draw set aside. It has not been analysed, and no test was written for it.
 - The pixel tree is still the tree builder's.
 - The ECO left the spare pool unused. Its cells sit in the north channel while the black-level registers were placed in the river, 576 um and more away, so a later change there also needs new cells.
